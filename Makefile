@@ -19,6 +19,7 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null; yosys -V 2>/dev/null)
 
 .PHONY: all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
+        cts-part grt-part route-part final-part gds-part views-part \
         abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE
 all: place-part
 
@@ -103,6 +104,69 @@ $(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $
 	$(call run,abstract-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_typ.log)
 
 abstract-part: $(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $(PART)/audio_part_typ.lib
+
+
+# Clock tree, routing and final database of a level
+#
+# $(1) level folder, $(2) environment, $(3) name used in the log lines
+define back_end
+$(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/cts.tcl constraints/$(notdir $(1)).func.sdc FORCE
+	$$(stamp)
+
+$(1)/5_cts.odb: $(1)/5_cts.inputs
+	$$(call run,cts-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl,$(1)/logs/5_cts.log)
+
+$(1)/6_1_grt.inputs: $(1)/5_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/grt.tcl FORCE
+	$$(stamp)
+
+$(1)/6_1_grt.odb: $(1)/6_1_grt.inputs
+	$$(call run,grt-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/grt.tcl,$(1)/logs/6_1_grt.log)
+
+$(1)/6_2_route.inputs: $(1)/6_1_grt.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl FORCE
+	$$(stamp)
+
+$(1)/6_2_route.odb: $(1)/6_2_route.inputs
+	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
+
+$(1)/6_final.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/final.tcl FORCE
+	$$(stamp)
+
+$(1)/6_final.odb: $(1)/6_final.inputs
+	$$(call run,final-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/final.tcl,$(1)/logs/6_final.log)
+
+$(1)/klayout.lyt: $(1)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $$@ --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(4) \
+	  --reference-dir $(CURDIR)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/logs/klayout_tech.log
+
+$(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt
+	$$(call run,gds-$(3),klayout -zz -rd design_name=$(notdir $(1)) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(5)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(1)/logs/6_gds.log)
+endef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE ?= python3
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds))
+
+cts-part: $(PART)/5_cts.odb
+grt-part: $(PART)/6_1_grt.odb
+route-part: $(PART)/6_2_route.odb
+final-part: $(PART)/6_final.odb
+gds-part: $(PART)/6_final.gds
+
+# Hand-off views of the routed partition, one session a corner
+VIEW_PART := $(PART)/views
+$(VIEW_PART).done: $(PART)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_part.func.sdc
+	$(call run,views-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_slow.log)
+	$(call run,views-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_fast.log)
+	$(call run,views-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_typ.log)
+	@touch $@
+
+views-part: $(VIEW_PART).done $(PART)/6_final.gds
 
 clean-part:
 	rm -rf $(PART)

@@ -33,6 +33,16 @@ foreach corner $corners {
 
 set_thread_count $::env(NUM_CORES)
 
+# Cells kept out of synthesis' reach: the clock gates go in only through
+# their wrapper, and every register maps to the scan twin of sg13g2_dfrbpq_1
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+if {$design eq "audio_part"} {
+  set sram_patterns {u_coef/* u_hist0/* u_hist1/*}
+} else {
+  set sram_patterns {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}
+}
+
 # The one macro instance whose name matches
 proc find_macro {pattern} {
   set found {}
@@ -152,4 +162,15 @@ proc hold_port_buffers {} {
   }
   puts "place: [llength $held] port buffers held at their pins"
   return $held
+}
+
+# Free the scan enable in a flow session
+#
+# The enable is constant in every sign-off mode, so paths from it are never
+# checked there. It is freed only so that the shift paths into the scan
+# inputs get hold repair along with the functional ones, and the paths from
+# the enable itself stay out of repair.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports test_scan_en]
+  set_false_path -from [get_ports test_scan_en]
 }

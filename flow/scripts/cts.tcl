@@ -1,0 +1,59 @@
+# Clock tree of either level: register tree, SRAM clock advance, timing repair
+
+source flow/scripts/setup.tcl
+source flow/scripts/clock.tcl
+read_db $build/4_place.odb
+read_sdc constraints/$design.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# SRAM clock pins off the tree
+#
+# The tree builder balances the SRAMs with the registers. They are taken off
+# first and hung back on the built tree, 0.9 ns (slow corner) ahead of the
+# mean register, for the SRAM input hold derived in the plan.
+set sram_clocks [detach_sram_clocks $sram_patterns]
+
+# Register tree
+#
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold 8 sinks at most.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+write_db $build/5_1_tree.odb
+estimate_parasitics -placement
+
+# SRAM clock advance
+hang_sram_clocks $sram_clocks 0.95
+detailed_placement
+
+# Timing repair against the built tree
+#
+# The SDC is read again so the port delays count from the tree's mean
+# arrival. The scan enable is left free, so the shift paths into every scan
+# input get hold repair with the functional ones.
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+free_scan_enable
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_stage_timing cts
+report_sram_advance $sram_clocks $build/reports/cts_sram_advance.txt
+report_clock_skew > $build/reports/cts_skew.txt
+report_cells_by_unit $build/reports/cts_cells.txt
+
+write_db $build/5_cts.odb

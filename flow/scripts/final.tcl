@@ -1,0 +1,27 @@
+# Final database of either level: netlist, DEF, parasitics and timing reports
+
+source flow/scripts/setup.tcl
+read_db $build/6_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+global_connect
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final_pg.v
+
+# Parasitics from the platform's extraction rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+report_stage_timing final
+report_clock_skew > $build/reports/final_skew.txt
+report_cells_by_unit $build/reports/final_cells.txt
+report_design_area > $build/reports/final_area.txt

@@ -1,0 +1,65 @@
+# Global routing of either level, with repair on its parasitics, antenna diodes and fill
+
+source flow/scripts/setup.tcl
+source flow/scripts/clock.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+# Layers
+#
+# Metal2 carries most pin escapes, so the global router leaves it the most
+# room; the upper layers are nearly free.
+if {$design eq "audio_part"} {
+  set top_layer Metal5
+} else {
+  set top_layer TopMetal1
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing grt_before_repair
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.06 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
+
+# Antennas
+#
+# A diode goes on each net that breaks the technology LEF's ratio with 30%
+# margin, since the rerouted nets of detailed routing come out longer.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/reports/grt_antennas.txt
+
+# Fill before detailed routing
+#
+# Decap cells break Metal1 spacing (M1.b) next to some cells, so the rows
+# are filled with plain fill cells only.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing grt
+report_cells_by_unit $build/reports/grt_cells.txt
+write_guides $build/route.guide
+write_db $build/6_1_grt.odb
