@@ -252,8 +252,10 @@ word  content
 (targets 0 to 3 ignored). ``target`` 0 to 3 is a partition and 4 the top. A read
 is answered on the status stream by ``{2'b10, 4'b0000, target}`` and then the
 read data's high and low bytes as two words with bits 9 and 8 clear. A
-write has no answer. ``ctl_ready`` is low while a command waits for its
-partitions, so commands are carried out in order. A read of a live counter
+write has no answer. Commands are carried out in order. A command starts when
+every partition has acknowledged the one before it, and ``ctl_ready`` falls while a
+complete command waits to start. A command that follows the last coefficient write
+of a load therefore applies after that write is in ``u_coef``. A read of a live counter
 returns its value in some cycle during the read, so the order against a
 concurrent update is free.
 
@@ -284,9 +286,9 @@ port                                 dir   function
 ``rxK_ready``                        out   high after clearing, in every cycle
 ``house_sample``                     in    house pulse, two cycles behind the top's port
 ``house_slot[3:0]``                  in    slot of the current house period, updated with ``house_sample``
-``cfg_req``, ``cfg_we``              in    configuration request and its direction
+``cfg_req``, ``cfg_we``              in    one-cycle configuration request and its direction
 ``cfg_addr[13:0]``, ``cfg_wdata[15:0]`` in configuration address and write data
-``cfg_ack``                          out   one-cycle acknowledge, with read data
+``cfg_ack``                          out   one-cycle acknowledge, one per request
 ``cfg_rdata[15:0]``                  out   read data, valid with ``cfg_ack``
 ``bank_we``                          out   one-cycle bank write
 ``bank_addr[8:0]``                   out   ``{slot[3:0], g[2:0], c[1:0]}``
@@ -302,11 +304,23 @@ straight from a register.
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
-stable and holds them until ``cfg_ack``, and lowers ``cfg_req`` in the cycle
-after the acknowledge. The partition acknowledges once per request. A
-coefficient access waits until the sequencer is idle, which can take up to one
-house period. Other accesses are acknowledged within four cycles.
+The top raises ``cfg_req`` for one cycle and holds ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` stable from that cycle until the acknowledge. The partition answers
+every request with exactly one ``cfg_ack`` pulse, and the top sends no other
+request to it before that, so the next request may come in the cycle after the
+acknowledge. With the request at the pins in cycle ``n``:
+
+=============================== ==============================================================
+access                          ``cfg_ack`` high in cycle
+=============================== ==============================================================
+register read or write          ``n + 2``
+coefficient write               ``n + 3`` to ``n + 6``, written into ``u_coef`` at the end of that cycle
+coefficient read                when the sequencer is idle, up to one house period later
+=============================== ==============================================================
+
+A coefficient write takes the next cycle in which the filter does not read
+``u_coef``, and the filter reads it in at most three cycles in a row. A write
+to a register that reads as 0 is acknowledged like any other.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -429,8 +443,8 @@ Requests that meet
 case                                              outcome
 ================================================= ==================================================
 history commit and MAC reads                      commits of a period finish before its first MAC read
-coefficient write while the sequencer runs        held until the sequencer is idle, then written
-coefficient read while the sequencer runs         held in the same way
+coefficient write while the sequencer runs        written in a free cycle of ``u_coef``, so that period may mix old and new taps
+coefficient read while the sequencer runs         held until the sequencer is idle, then read
 mute bit written during a period                  takes effect at the next house pulse
 bank write and bank read on one address           cannot happen, because the read slot is never the written slot
 two formatters reading one bank                   round robin, one read per cycle per bank

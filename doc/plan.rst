@@ -172,7 +172,10 @@ four channels and a read path from both history memories.
 
 We do not overlap groups in the pipeline. It costs 96 cycles a period and keeps
 the sequencer simple. The idle time after the last bank write is when held
-coefficient accesses run. The bench reports the worst period of the workload as
+coefficient reads run. Coefficient writes do not wait for it. The filter reads
+``u_coef`` in three cycles of every ten, so a write takes the next free cycle and a
+host load of all 2,048 coefficients runs at the pace of the control stream, about
+five cycles a write, whether or not the partition is filtering. The bench reports the worst period of the workload as
 ``FIGURE mac_cycles N``, and register ``0x1040`` gives the same figure.
 
 Top level
@@ -219,7 +222,12 @@ registers.
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. The flow platform
 lists that cell as don't-use so that synthesis never infers one, and our flow
-keeps the instances in the wrapper as they are.
+keeps the instances in the wrapper as they are. A gate serves a whole register bank that is
+written as a unit or from one source: one per output's slot table and one for the
+channel status bytes, for example, where each entry keeps its value through a
+multiplexer unless it is the one addressed. These banks are written only during
+configuration, so a gate per bank keeps almost all of their clock power off while
+keeping the gate count and the number of gated clock nets small.
 
 The reset pipeline follows the Interface specification, section "Reset and
 clearing". ``rst_n`` is registered at the west edge, registered again in the top

@@ -8,10 +8,14 @@ OP_READ = 1
 OP_BROADCAST = 2
 TARGET_TOP = 4
 
-# timing bounds of the decoder and the partition handshake, in cycles
+# timing bounds of the decoder and the partition handshake, in cycles: from the last
+# word to the issue, and from the issue to the effect or to the next issue
+ISSUE_LATENCY = 2
 TOP_LATENCY = 8
 PART_LATENCY = 24
-COEF_LATENCY = 27
+PART_RELEASE = 6
+COEF_LATENCY = 12
+COEF_RELEASE = 9
 SEQUENCER_BUSY = 1600
 ANSWER_LATENCY = 16
 
@@ -47,7 +51,7 @@ class Command:
 
 
 def coefficient_ready(time, pulses, pulse_pos):
-    """Latest cycle by which a coefficient access started at time has finished."""
+    """Latest cycle by which a coefficient read issued at time has finished."""
     while pulse_pos < len(pulses) and pulses[pulse_pos] + SEQUENCER_BUSY < time:
         pulse_pos += 1
     done = time + COEF_LATENCY
@@ -63,6 +67,7 @@ def decode(ctl_events, resets, pulses):
     reset_pos = 0
     early_free = -100
     late_free = -100
+    release = -100
     previous_early = -100
     previous_late = -100
     pulse_pos = 0
@@ -77,6 +82,7 @@ def decode(ctl_events, resets, pulses):
             current = None
             early_free = max(early_free, ready)
             late_free = max(late_free, ready)
+            release = max(release, ready)
             reset_pos += 1
 
         early = max(cycle, previous_early + 1, early_free)
@@ -105,15 +111,29 @@ def decode(ctl_events, resets, pulses):
         command.early_accept = early
         command.late_accept = late
         command.early_apply = early + 1
+        # A command issues once the one before has left the decoder, and a write to
+        # the partitions leaves it at the acknowledge, before it applies.
+        issue = max(late + ISSUE_LATENCY, release)
+        coefficient = command.is_coefficient or (op == OP_BROADCAST and command.address < 0x800)
         if command.target == TARGET_TOP and op != OP_BROADCAST:
-            done = late + TOP_LATENCY
-        elif command.is_coefficient or (op == OP_BROADCAST and command.address < 0x800):
-            done, pulse_pos = coefficient_ready(late, pulses, pulse_pos)
+            done = issue + TOP_LATENCY
+            release = issue + 1 if op == OP_WRITE else done + 1
+        elif op == OP_READ:
+            if coefficient:
+                done, pulse_pos = coefficient_ready(issue, pulses, pulse_pos)
+            else:
+                done = issue + PART_LATENCY
+            release = done + 1
+        elif coefficient:
+            done = issue + COEF_LATENCY
+            release = issue + COEF_RELEASE
         else:
-            done = late + PART_LATENCY
+            done = issue + PART_LATENCY
+            release = issue + PART_RELEASE
         command.late_apply = done
         early_free = early + 1
-        late_free = done + 1
+        # the parser waits while a read is carried out
+        late_free = release + 1 if op == OP_READ else issue + 2
         commands.append(command)
     return commands
 

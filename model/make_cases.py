@@ -29,14 +29,14 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # run lengths in cycles, tuned against the simulation budget
 LENGTHS = {
     "workload": 500_000,
-    "hd_1080p24_gap": 200_000,
-    "overflow": 170_000,
-    "house_phase": 330_000,
-    "line_field": 260_000,
-    "coef_reload": 420_000,
-    "reset_mid": 172_000,
-    "bad_packets": 170_000,
-    "interp_edge": 180_000,
+    "hd_1080p24_gap": 146_000,
+    "overflow": 116_000,
+    "house_phase": 276_000,
+    "line_field": 206_000,
+    "coef_reload": 161_000,
+    "reset_mid": 118_000,
+    "bad_packets": 116_000,
+    "interp_edge": 126_000,
 }
 
 # margin after the estimated end of a coefficient load, as a fraction of it

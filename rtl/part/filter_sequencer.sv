@@ -126,6 +126,7 @@ module filter_sequencer
   logic   period_active;
   logic   pulse_accept;
   logic [1:0] coef_count;
+  logic       coef_write_take;
   logic [15:0] elapsed;
 
   // Period control
@@ -134,7 +135,7 @@ module filter_sequencer
   assign snapshot = pulse_accept;
   assign track_start = (phase == IDLE) & start_pending;
   assign clear_ending = (phase == CLEAR) & (hist_addr[0] == 9'd511);
-  assign coef_done = (phase == COEF_ACCESS) & (coef_count == 2'd2);
+  assign coef_done = ((phase == COEF_ACCESS) & (coef_count == 2'd2)) | coef_write_take;
 
   logic commit_idle;
   logic mu_ready;
@@ -166,7 +167,7 @@ module filter_sequencer
           if (start_pending) begin
             phase <= TRACK;
             start_pending <= 1'b0;
-          end else if (coef_request) begin
+          end else if (coef_request && !coef_request_write) begin
             phase <= COEF_ACCESS;
             coef_count <= '0;
           end
@@ -572,7 +573,14 @@ module filter_sequencer
   end
 
   // Coefficient memory port
+  // A write is taken in any cycle in which the filter leaves the port free, so a load
+  // goes on while the filter runs. A period filtered meanwhile sees a mix of old and new
+  // taps, which is why the host mutes the partition around a load.
+  logic       coef_filter_read;
   logic [8:0] coef_read_addr;
+
+  assign coef_filter_read = coef_target_valid & coef_slot;
+  assign coef_write_take = coef_request & coef_request_write & (phase != CLEAR) & ~coef_filter_read;
 
   always_comb begin
     coef_read_addr = {coef_phase, coef_target_frame};
@@ -591,13 +599,13 @@ module filter_sequencer
     if (reset_active) begin
       coef_enable <= 1'b0;
       coef_write <= 1'b0;
-    end else if (phase == IDLE && !start_pending && coef_request) begin
+    end else if (coef_write_take || (phase == IDLE && !start_pending && coef_request && !coef_request_write)) begin
       coef_enable <= 1'b1;
       coef_write <= coef_request_write;
       coef_addr <= coef_request_addr[10:2];
       coef_wdata <= {4{coef_request_data}};
       coef_wmask <= 64'(16'hFFFF) << (16 * coef_request_addr[1:0]);
-    end else if (phase == FILTER && coef_target_valid && coef_slot) begin
+    end else if (coef_filter_read) begin
       coef_enable <= 1'b0;
       coef_write <= 1'b0;
       coef_addr <= coef_read_addr;

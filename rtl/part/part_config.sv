@@ -1,8 +1,8 @@
 // Partition registers and the configuration handshake with the top.
-// A request is decoded once and acknowledged once. Coefficient accesses are handed to the
-// sequencer, which takes them while it is idle, and every other access is answered two
-// cycles after the request reaches the pins. After the acknowledge we wait for the top to
-// drop the request before taking the next one.
+// Each one-cycle request is decoded once and acknowledged once, and the top sends no
+// other request until the acknowledge. Register accesses are answered two cycles after the
+// request reaches the pins. Coefficient accesses are handed to the sequencer: a write is
+// acknowledged as soon as the sequencer has taken it, a read once its data is captured.
 module part_config (
   input  logic             clk,
   input  logic             reset_active,
@@ -34,10 +34,9 @@ module part_config (
   input  logic [63:0]      coef_capture
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     WAIT_REQUEST,
-    COEF_WAIT,
-    WAIT_RELEASE
+    COEF_WAIT
   } config_state_t;
 
   config_state_t state;
@@ -73,7 +72,6 @@ module part_config (
             if (coef_space) begin
               state <= COEF_WAIT;
             end else begin
-              state <= WAIT_RELEASE;
               cfg_ack <= 1'b1;
               cfg_rdata <= cfg_we ? 16'd0 : read_value;
             end
@@ -82,20 +80,10 @@ module part_config (
 
         COEF_WAIT: begin
           if (coef_done) begin
-            state <= WAIT_RELEASE;
+            state <= WAIT_REQUEST;
             cfg_ack <= 1'b1;
             cfg_rdata <= cfg_we ? 16'd0 : coef_capture[16*cfg_addr[1:0] +: 16];
           end
-        end
-
-        WAIT_RELEASE: begin
-          if (!cfg_req) begin
-            state <= WAIT_REQUEST;
-          end
-        end
-
-        default: begin
-          state <= WAIT_REQUEST;
         end
       endcase
     end

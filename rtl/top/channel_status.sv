@@ -30,24 +30,27 @@ module channel_status (
 
   logic [7:0] block [24];
 
-  // Bytes 0 to 22
+  // Bytes 0 to 22 behind one gate
+  // Reset goes through the shared write data, so each bit needs only its hold multiplexer.
+  logic       block_clk;
+  logic [7:0] byte_data;
+
+  assign byte_data = reset ? 8'd0 : write_data;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write),
+    .reset_active(reset),
+    .test_scan_en(test_scan_en),
+    .gated_clk   (block_clk)
+  );
+
   for (genvar byte_index = 0; byte_index < 23; byte_index++) begin : g_byte
-    logic       byte_clk;
     logic [7:0] value;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write && index == 5'(byte_index)),
-      .reset_active(reset),
-      .test_scan_en(test_scan_en),
-      .gated_clk   (byte_clk)
-    );
-
-    always_ff @(posedge byte_clk) begin
-      if (reset) begin
-        value <= '0;
-      end else begin
-        value <= write_data;
+    always_ff @(posedge block_clk) begin
+      if (reset || index == 5'(byte_index)) begin
+        value <= byte_data;
       end
     end
 

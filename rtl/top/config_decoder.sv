@@ -1,8 +1,10 @@
 // Configuration decoder at the west end. It parses commands from the control
-// stream, carries out one at a time (partition accesses over a request and
-// acknowledge handshake, top accesses locally), and answers reads on the status
-// stream. It also looks up the channel status bit of each pulse record on
-// its way from house_sync to the formatters.
+// stream and issues them in order, partition accesses as one-cycle requests that
+// each partition acknowledges, top accesses locally. A write issues without waiting
+// for its acknowledge, which only holds back the next command, so the parser works
+// on that command meanwhile. Reads are answered on the status stream. The decoder
+// also looks up the channel status bit of each pulse record on its way from
+// house_sync to the formatters.
 module config_decoder (
   input  logic            clk,
   input  logic            rst_n,
@@ -92,23 +94,36 @@ module config_decoder (
   logic [13:0]  addr;
   logic [15:0]  wdata;
   logic         command;
+  logic         command_next;
   logic         complete;
+  logic         issue;
 
   assign complete = consume && !word[9] && ((parse == PARSE_ADDR_LOW && op == OP_READ) || parse == PARSE_DATA_LOW);
+  assign command_next = complete | (command && !issue);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       parse <= PARSE_IDLE;
       command <= 1'b0;
     end else begin
-      command <= complete;
+      command <= command_next;
       if (consume) begin
         if (word[9]) begin
-          parse <= word[8:7] == 2'd3 ? PARSE_IDLE : PARSE_ADDR_HIGH;
+          if (word[8:7] == 2'd3) begin
+            parse <= PARSE_IDLE;
+          end else begin
+            parse <= PARSE_ADDR_HIGH;
+          end
         end else begin
           case (parse)
             PARSE_ADDR_HIGH: parse <= PARSE_ADDR_LOW;
-            PARSE_ADDR_LOW: parse <= op == OP_READ ? PARSE_IDLE : PARSE_DATA_HIGH;
+            PARSE_ADDR_LOW: begin
+              if (op == OP_READ) begin
+                parse <= PARSE_IDLE;
+              end else begin
+                parse <= PARSE_DATA_HIGH;
+              end
+            end
             PARSE_DATA_HIGH: parse <= PARSE_DATA_LOW;
             default: parse <= PARSE_IDLE;
           endcase
@@ -164,8 +179,8 @@ module config_decoder (
     .clk         (clk),
     .reset       (reset),
     .test_scan_en(test_scan_en),
-    .write       (command && op == OP_WRITE && to_top && at_status),
-    .read        (command && is_read && to_top && at_status),
+    .write       (issue && op == OP_WRITE && to_top && at_status),
+    .read        (issue && is_read && to_top && at_status),
     .index       (addr[4:0]),
     .write_data  (wdata[7:0]),
     .read_data   (status_data),
@@ -191,39 +206,53 @@ module config_decoder (
     end
   end
 
-  // Command execution
+  // Command issue
+  // A parsed command waits in the field registers until the execution stage is idle and
+  // every partition has acknowledged. The parser stalls behind it and while a read is
+  // carried out, so a command's last word is never accepted long before it applies, even
+  // behind a held read. Acknowledges are registered here first because they come from
+  // across the die.
   exec_state_t exec;
   exec_state_t exec_next;
+  logic        part_access;
   logic [3:0]  part_select;
+  logic [3:0]  pending;
+  logic [3:0]  pending_left;
+  logic [3:0]  pending_next;
+  logic [3:0]  ack_seen;
+  logic [3:0]  exec_target;
   logic        table_wait;
   logic [1:0]  answer_step;
   logic        answer_push;
   logic [9:0]  answer_word;
   logic        answer_space;
   logic [15:0] answer_data;
-  logic [3:0]  acks_left;
 
+  assign part_access = op == OP_BROADCAST || to_part;
   assign part_select = op == OP_BROADCAST ? 4'hF : 4'(1 << target[1:0]);
-  assign acks_left = cfg_req & ~cfg_ack;
+  assign pending_left = pending & ~ack_seen;
+  assign pending_next = (issue && part_access) ? part_select : pending_left;
+  assign issue = command && exec == EXEC_IDLE && pending_left == 4'd0;
+  assign busy = (command && !issue) || exec != EXEC_IDLE;
   assign answer_push = exec == EXEC_ANSWER && answer_space;
 
   always_comb begin
     exec_next = exec;
     case (exec)
       EXEC_IDLE: begin
-        if (command) begin
-          if (op == OP_BROADCAST || (to_part && (op == OP_WRITE || op == OP_READ))) begin
+        if (issue && is_read) begin
+          if (part_access) begin
             exec_next = EXEC_PART;
-          end else if (to_top && is_read && at_table) begin
+          end else if (to_top && at_table) begin
             exec_next = EXEC_TABLE;
-          end else if (is_read) begin
+          end else begin
             exec_next = EXEC_ANSWER;
           end
         end
       end
       EXEC_PART: begin
-        if (acks_left == 4'd0) begin
-          exec_next = is_read ? EXEC_ANSWER : EXEC_IDLE;
+        if (pending_left == 4'd0) begin
+          exec_next = EXEC_ANSWER;
         end
       end
       EXEC_TABLE: begin
@@ -240,35 +269,34 @@ module config_decoder (
     endcase
   end
 
-  assign busy = command || exec != EXEC_IDLE;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       exec <= EXEC_IDLE;
       cfg_req <= '0;
+      pending <= '0;
+      ack_seen <= '0;
       table_write <= 1'b0;
       table_read <= 1'b0;
       table_wait <= 1'b0;
       answer_step <= '0;
     end else begin
       exec <= exec_next;
-      table_write <= command && op == OP_WRITE && to_top && at_table;
-      table_read <= command && is_read && to_top && at_table;
+      cfg_req <= (issue && part_access) ? part_select : 4'd0;
+      pending <= pending_next;
+      ack_seen <= cfg_ack;
+      table_write <= issue && op == OP_WRITE && to_top && at_table;
+      table_read <= issue && is_read && to_top && at_table;
       table_wait <= exec == EXEC_TABLE && !table_wait;
-      if (exec == EXEC_IDLE && exec_next == EXEC_PART) begin
-        cfg_req <= part_select;
-      end else begin
-        cfg_req <= acks_left;
-      end
       if (answer_push) begin
         answer_step <= answer_step == 2'd2 ? 2'd0 : answer_step + 2'd1;
       end
     end
   end
 
-  // Partition request fields are held until every acknowledge is in
+  // Request fields are held until the next command issues
   always_ff @(posedge clk) begin
-    if (exec == EXEC_IDLE && command) begin
+    if (issue) begin
+      exec_target <= target;
       cfg_we <= !is_read;
       cfg_addr <= addr;
       cfg_wdata <= wdata;
@@ -278,10 +306,10 @@ module config_decoder (
   end
 
   always_ff @(posedge clk) begin
-    if (exec == EXEC_IDLE && command) begin
+    if (issue) begin
       answer_data <= to_top ? top_data : 16'd0;
-    end else if (exec == EXEC_PART && cfg_ack[target[1:0]]) begin
-      answer_data <= cfg_rdata[target[1:0]];
+    end else if (exec == EXEC_PART && ack_seen[exec_target[1:0]]) begin
+      answer_data <= cfg_rdata[exec_target[1:0]];
     end else if (exec == EXEC_TABLE && table_wait) begin
       answer_data <= {9'd0, table_rdata};
     end
@@ -292,7 +320,7 @@ module config_decoder (
   logic barred_second_clk;
   logic top_write;
 
-  assign top_write = command && op == OP_WRITE && to_top;
+  assign top_write = issue && op == OP_WRITE && to_top;
 
   clock_gate u_barred_first_gate (
     .clk         (clk),
@@ -337,7 +365,7 @@ module config_decoder (
   // Read answer
   always_comb begin
     case (answer_step)
-      2'd0: answer_word = {2'b10, 4'b0000, target};
+      2'd0: answer_word = {2'b10, 4'b0000, exec_target};
       2'd1: answer_word = {2'b00, answer_data[15:8]};
       default: answer_word = {2'b00, answer_data[7:0]};
     endcase
@@ -355,9 +383,10 @@ module config_decoder (
   );
 
   // Ready only while the port register can always drain
+  // The next cycle's stall is overestimated by ignoring acknowledges still to come.
   logic busy_next;
 
-  assign busy_next = complete || exec_next != EXEC_IDLE;
+  assign busy_next = exec_next != EXEC_IDLE || (command_next && pending_next != 4'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

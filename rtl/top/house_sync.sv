@@ -120,7 +120,7 @@ module house_sync (
     end
   end
 
-  assign phase_selected = phase_now[rate_drop][28:16];
+  assign phase_selected = rate_drop ? phase_now[1][28:16] : phase_now[0][28:16];
   assign clock_now = phase_selected[12] ? 12'hFFF : phase_selected[11:0];
 
   // Channel status frame of each pulse

@@ -33,31 +33,38 @@ module slot_crossbar (
   logic [7:0][1:0] request_bank;
   logic [7:0][8:0] request_addr;
   logic [7:0]      read_back;
+  logic [7:0][6:0] read_back_channel;
   logic [3:0][7:0]  grant;
   logic [3:0][25:0] bank_word;
 
   for (genvar output_index = 0; output_index < 8; output_index++) begin : g_output
 
     // Slot table, reset to the identity map
+    // One gate serves the output's sixteen entries, and each entry keeps its value
+    // unless it is the one addressed. The reset value is merged into the shared
+    // write data, so each bit needs only its hold multiplexer.
     logic [6:0] slot_channel [16];
+    logic       table_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_write && table_addr[6:4] == 3'(output_index)),
+      .reset_active(reset),
+      .test_scan_en(test_scan_en),
+      .gated_clk   (table_clk)
+    );
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-      logic       entry_clk;
+      localparam logic [6:0] IDENTITY = 7'(16 * output_index + slot);
+
       logic [6:0] entry;
+      logic [6:0] entry_data;
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (table_write && table_addr == 7'(16 * output_index + slot)),
-        .reset_active(reset),
-        .test_scan_en(test_scan_en),
-        .gated_clk   (entry_clk)
-      );
+      assign entry_data = (table_wdata & ~{7{reset}}) | (IDENTITY & {7{reset}});
 
-      always_ff @(posedge entry_clk) begin
-        if (reset) begin
-          entry <= 7'(16 * output_index + slot);
-        end else begin
-          entry <= table_wdata;
+      always_ff @(posedge table_clk) begin
+        if (reset || table_addr[3:0] == 4'(slot)) begin
+          entry <= entry_data;
         end
       end
 
@@ -132,6 +139,7 @@ module slot_crossbar (
     assign request_bank[output_index] = sent_bank;
     assign request_addr[output_index] = sent_addr;
     assign read_back[output_index] = sent_read;
+    assign read_back_channel[output_index] = {sent_bank, sent_addr[4:0]};
 
     // Word of the granted request
     assign return_valid[output_index] = word_valid;
@@ -143,7 +151,7 @@ module slot_crossbar (
     table_rdata = '0;
     for (int output_index = 0; output_index < 8; output_index++) begin
       if (read_back[output_index]) begin
-        table_rdata = table_rdata | {request_bank[output_index], request_addr[output_index][4:0]};
+        table_rdata = table_rdata | read_back_channel[output_index];
       end
     end
   end
