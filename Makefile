@@ -20,7 +20,8 @@ TOOLS := $(shell $(OPENROAD) -version 2>/dev/null; yosys -V 2>/dev/null)
 
 .PHONY: all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
         cts-part grt-part route-part final-part gds-part views-part \
-        abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE
+        abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE \
+        cts-top grt-top route-top final-top gds-top views-top handoff
 all: place-part
 
 # Content stamps
@@ -97,13 +98,27 @@ early-part: $(PART)/4_place.odb
 
 ci-flow: check-part early-part
 
-# Early views of the placed partition for the top, one session a corner
-$(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $(PART)/audio_part_typ.lib &: $(PART)/4_place.odb $(SCRIPTS)/abstract.tcl
+# Views of the partition for the top, one session a corner
+#
+# PART_VIEWS = early takes them from the placed partition with a trial
+# clock tree, so CI can start the top without routing; final takes them
+# from the routed partition and its parasitics.
+PART_VIEWS ?= final
+PART_VIEW_FILES := $(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $(PART)/audio_part_typ.lib
+
+ifeq ($(PART_VIEWS),early)
+$(PART_VIEW_FILES) &: $(PART)/4_place.odb $(SCRIPTS)/abstract.tcl
 	$(call run,abstract-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_slow.log)
 	$(call run,abstract-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_fast.log)
 	$(call run,abstract-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_typ.log)
+else
+$(PART_VIEW_FILES) &: $(PART)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_part.func.sdc
+	$(call run,views-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_slow.log)
+	$(call run,views-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_fast.log)
+	$(call run,views-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_typ.log)
+endif
 
-abstract-part: $(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $(PART)/audio_part_typ.lib
+abstract-part: $(PART_VIEW_FILES)
 
 
 # Clock tree, routing and final database of a level
@@ -158,15 +173,7 @@ route-part: $(PART)/6_2_route.odb
 final-part: $(PART)/6_final.odb
 gds-part: $(PART)/6_final.gds
 
-# Hand-off views of the routed partition, one session a corner
-VIEW_PART := $(PART)/views
-$(VIEW_PART).done: $(PART)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_part.func.sdc
-	$(call run,views-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_slow.log)
-	$(call run,views-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_fast.log)
-	$(call run,views-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_typ.log)
-	@touch $@
-
-views-part: $(VIEW_PART).done $(PART)/6_final.gds
+views-part: $(PART_VIEW_FILES) $(PART)/6_final.gds
 
 clean-part:
 	rm -rf $(PART)
@@ -206,6 +213,40 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 	$(call run,place-top,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/top_place.tcl,$(TOP)/logs/4_place.log)
 
 place-top: $(TOP)/4_place.odb
+
+$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds))
+
+$(TOP)/5_cts.odb: $(PART)/6_final.odb
+$(TOP)/6_final.gds: $(PART)/6_final.gds
+
+cts-top: $(TOP)/5_cts.odb
+grt-top: $(TOP)/6_1_grt.odb
+route-top: $(TOP)/6_2_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+# Hand-off views of the top, one session a corner
+TOP_VIEW_FILES := $(TOP)/audio_shuffle.lef $(TOP)/audio_shuffle_slow.lib $(TOP)/audio_shuffle_fast.lib $(TOP)/audio_shuffle_typ.lib
+$(TOP_VIEW_FILES) &: $(TOP)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_shuffle.func.sdc
+	$(call run,views-top slow,$(TOP_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_slow.log)
+	$(call run,views-top fast,$(TOP_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_fast.log)
+	$(call run,views-top typ,$(TOP_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_typ.log)
+
+views-top: $(TOP_VIEW_FILES) $(TOP)/6_final.gds
+
+# Hand-off set of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+HANDOFF := build/handoff
+handoff: views-part views-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/audio_part $(HANDOFF)/audio_shuffle
+	@for level in audio_part audio_shuffle; do \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
+	     build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 clean-top:
 	rm -rf $(TOP)

@@ -14,7 +14,7 @@ cases-current:
 	git diff --exit-code --stat -- tests/cases
 
 bench-part:
-	$(SIGNOFF) run signoff/audio_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part
+	$(SIGNOFF) run signoff/audio_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part
 
 bench-top:
 	$(SIGNOFF) run signoff/audio_shuffle.toml --only lock,design,bench,mutants --out build/signoff/ci_top
@@ -29,7 +29,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  if $(MAKE) --no-print-directory PART_VIEWS=early $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -14,7 +14,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_scan_en]
 
 # Port electrical
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, which
+# write_timing_model would count into every arc
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers

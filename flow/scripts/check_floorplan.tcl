@@ -333,7 +333,7 @@ result "read capture" [expr {![llength $far] && ![llength $logic]}] \
 # Low density and spares beside the history pins
 set strips 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] >= 100} {
+  if {![$blockage isSoft]} {
     continue
   }
   incr strips

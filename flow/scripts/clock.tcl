@@ -153,19 +153,27 @@ proc connect_macro_clock {iterm wanted taps} {
   return $delay
 }
 
-# Hang every detached macro clock pin so that it arrives the given advance
-# (ns, slow corner) ahead of the mean register. Each branch is a tree tap,
-# a delay stage and a buffer. The tap is picked by estimate, then every
-# delay stage is tried and the one nearest the wanted arrival is kept, the
-# aim being 30 ps early since an advance short of 0.87 ns costs hold.
-proc hang_sram_clocks {detached advance} {
-  set wanted [expr {[mean_register_arrival slow] - $advance}]
-  puts [format "clock: mean register arrival %.3f ns, macro pins wanted at %.3f ns" [expr {$wanted + $advance}] $wanted]
+# Hang every detached macro clock pin so that it arrives its advance (ns,
+# slow corner) ahead of the mean register; advances is one figure for all
+# or a dict by instance name. Each branch is a tree tap, a delay stage and a
+# buffer. The tap is picked by estimate, then every delay stage is tried and
+# the one nearest the wanted arrival is kept, the aim being 30 ps early
+# since a short advance costs hold.
+proc hang_sram_clocks {detached advances} {
+  set mean [mean_register_arrival slow]
+  set wanted {}
+  foreach pair $detached {
+    lassign $pair iterm net
+    set name [[$iterm getInst] getName]
+    set advance [expr {[string is double -strict $advances] ? $advances : [dict get $advances $name]}]
+    dict set wanted $iterm [expr {$mean - $advance}]
+    puts [format "clock: mean register arrival %.3f ns, %s wanted at %.3f ns" $mean $name [dict get $wanted $iterm]]
+  }
   set stages {}
   set taps [tree_taps]
   foreach pair $detached {
     lassign $pair iterm net
-    lappend stages [connect_macro_clock $iterm $wanted $taps]
+    lappend stages [connect_macro_clock $iterm [dict get $wanted $iterm] $taps]
   }
   detailed_placement
 
@@ -179,7 +187,7 @@ proc hang_sram_clocks {detached advance} {
     foreach pair $detached stage $stages {
       lassign $pair iterm net
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set error [expr {[pin_arrival $pin slow] - $wanted}]
+      set error [expr {[pin_arrival $pin slow] - [dict get $wanted $iterm]}]
       dict lappend misses $stage [list [expr {abs($error + 0.03)}] $master $error]
     }
   }

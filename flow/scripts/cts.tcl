@@ -28,7 +28,21 @@ write_db $build/5_1_tree.odb
 estimate_parasitics -placement
 
 # SRAM clock advance
-hang_sram_clocks $sram_clocks 0.95
+#
+# At the top, each partition's clock pin is hung ahead by the partition's
+# own mean register latency, so its registers line up with the top's.
+set advances {}
+foreach pair $sram_clocks {
+  set name [[[lindex $pair 0] getInst] getName]
+  if {[string match u_part* $name]} {
+    set latency [open $::env(BLOCK_DIR)/reports/final_clock_mean.txt]
+    dict set advances $name [dict get [read $latency] slow]
+    close $latency
+  } else {
+    dict set advances $name 0.95
+  }
+}
+hang_sram_clocks $sram_clocks $advances
 detailed_placement
 
 # Timing repair against the built tree

@@ -22,6 +22,12 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
 report_stage_timing final
+source flow/scripts/clock.tcl
+set means [open $build/reports/final_clock_mean.txt w]
+foreach corner $corners {
+  puts $means [format "%s %.3f" $corner [mean_register_arrival $corner]]
+}
+close $means
 report_clock_skew > $build/reports/final_skew.txt
 report_cells_by_unit $build/reports/final_cells.txt
 report_design_area > $build/reports/final_area.txt

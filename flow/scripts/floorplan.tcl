@@ -70,10 +70,12 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # memory on three sides, since all three stand on the core edge.
 set coef_blocked [expr {($sram_width + 2 * $halo) * ($sram_height + $halo)}]
 set history_blocked [expr {($sram_height + $halo) * ($sram_width + 2 * $halo)}]
-set blocked [expr {$coef_blocked + 2 * $history_blocked}]
+set history_bottom [expr {ceil(($sram_height + $channel) / $row_height) * $row_height}]
 set die_width [expr {ceil(($sram_width + 2 * $halo + 2 * $margin_x) / $site_width) * $site_width}]
 while {1} {
   set core_width [expr {$die_width - 2 * $margin_x}]
+  set pocket_width [expr {($core_width - $sram_width) / 2 - $halo}]
+  set blocked [expr {$coef_blocked + 2 * $history_blocked + 2 * $pocket_width * ($history_bottom - $halo)}]
   set core_height [expr {ceil(($cell_area / $utilization + $blocked) / $core_width / $row_height) * $row_height}]
   set top_width [expr {4 * $die_width + 3 * $partition_channel + 2 * $die_margin}]
   set top_height [expr {$core_height + 2 * $margin_y + $top_band + 2 * $top_margin}]
@@ -84,7 +86,6 @@ while {1} {
 }
 puts [format "floorplan: top about %.0f x %.0f um" $top_width $top_height]
 
-set history_bottom [expr {ceil(($sram_height + $channel) / $row_height) * $row_height}]
 set lowest [expr {ceil(($history_bottom + $sram_width + 150.0) / $row_height) * $row_height}]
 if {$core_height < $lowest} {
   puts "floorplan: the macros set the height, utilization stays below $utilization"
@@ -202,6 +203,20 @@ foreach {x0 x1} [list $west_strip_x0 [expr {$west_strip_x0 + $strip_dbu}] [expr 
   set blockage [odb::dbBlockage_create $block $x0 $strip_bottom $x1 $strip_top]
   $blockage setMaxDensity 50
   $blockage setSoft
+}
+
+# Corner pockets
+#
+# The corners beside u_coef and under the history memories reach the rest
+# only through the channel, so their cells crowded it and global routing
+# overflowed over the memories. They take no cells and are counted as
+# blocked when the core is sized.
+set coef_box [$coef getBBox]
+set history_y0 [[$history0 getBBox] yMin]
+set pocket_top [expr {$history_y0 - round($halo * $dbu)}]
+foreach {x0 x1} [list [expr {round($core_x0 * $dbu)}] [expr {[$coef_box xMin] - round($halo * $dbu)}] \
+                     [expr {[$coef_box xMax] + round($halo * $dbu)}] [expr {round($core_x1 * $dbu)}]] {
+  odb::dbBlockage_create $block $x0 [expr {round($core_y0 * $dbu)}] $x1 $pocket_top
 }
 
 # Figures

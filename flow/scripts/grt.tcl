@@ -20,8 +20,8 @@ if {$design eq "audio_part"} {
   set top_layer TopMetal1
 }
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 pin_access

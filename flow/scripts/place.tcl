@@ -45,7 +45,7 @@ set spare_masters {sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g2_and2_1 sg13g
   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_mux2_1}
 set spare 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] >= 100} {
+  if {![$blockage isSoft]} {
     continue
   }
   set box [$blockage getBBox]

@@ -104,6 +104,18 @@ proc stitch_scan_chains {} {
       }
     }
 
+    # A chain must not end on a register that samples an input port, such
+    # as the first stage of the reset pipeline, since the crossing check
+    # then sees that stage fan out to a port
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [samples_port [lindex $order $end 0]]} {
+      incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] \
+        [list [lindex $order $end]]]
+    }
+
     # Port buffers at both ends
     set scan_in [[$block findBTerm "test_scan_in\[$chain\]"] getNet]
     set scan_out [$block findBTerm "test_scan_out\[$chain\]"]
@@ -133,6 +145,25 @@ proc stitch_scan_chains {} {
     lappend report [list $chain $length [expr {$wire / 1000.0}]]
   }
   return $report
+}
+
+# Whether a register's data input comes from an input port, straight or
+# through one buffer
+proc samples_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set input [[[$iterm getInst] findITerm A] getNet]
+      return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+    }
+  }
+  return 0
 }
 
 # The net behind the scan-in port's buffer, with a new buffer if it has none

@@ -40,7 +40,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_
 if {$design eq "audio_part"} {
   set sram_patterns {u_coef/* u_hist0/* u_hist1/*}
 } else {
-  set sram_patterns {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}
+  set sram_patterns {u_bank0/* u_bank1/* u_bank2/* u_bank3/* u_part0 u_part1 u_part2 u_part3}
 }
 
 # The one macro instance whose name matches
