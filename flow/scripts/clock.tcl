@@ -87,7 +87,8 @@ set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2
 
 # A delay stage and a buffer beside the macro pin, driven from the tree
 # buffer whose arrival plus the estimated branch delay comes nearest the
-# wanted arrival; returns the delay stage
+# wanted arrival, through a repeater every 400 um on the way; returns the
+# delay stage
 proc connect_macro_clock {iterm wanted taps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -99,7 +100,8 @@ proc connect_macro_clock {iterm wanted taps} {
   foreach tap $taps {
     lassign $tap inst x y arrival
     set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-    set estimate [expr {$arrival + 0.35 + 0.0006 * $distance}]
+    set repeaters [expr {int(ceil($distance / 400.0)) - 1}]
+    set estimate [expr {$arrival + 0.35 + 0.17 * $repeaters + 0.0006 * min($distance, 400.0)}]
     set cost [expr {abs($estimate - $wanted) + 0.0004 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -149,7 +151,34 @@ proc connect_macro_clock {iterm wanted taps} {
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  $input connect [[[lindex $best 0] findITerm X] getNet]
+
+  # Repeaters along the way, first across and then up or down
+  lassign $best tap tap_x tap_y
+  lassign [$delay getLocation] end_x end_y
+  set source [[$tap findITerm X] getNet]
+  set legs [list [expr {$end_x - $tap_x}] [expr {$end_y - $tap_y}]]
+  set length [expr {abs([lindex $legs 0]) + abs([lindex $legs 1])}]
+  set count [expr {int(ceil($length / (400.0 * $dbu))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs([lindex $legs 0])} {
+      set x [expr {$tap_x + ([lindex $legs 0] < 0 ? -$along : $along)}]
+      set y $tap_y
+    } else {
+      set x $end_x
+      set rest [expr {$along - abs([lindex $legs 0])}]
+      set y [expr {$tap_y + ([lindex $legs 1] < 0 ? -$rest : $rest)}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_repeater_$index]
+    set net [odb::dbNet_create $block ${name}_repeater_${index}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm X] connect $net
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    set source $net
+  }
+  $input connect $source
   return $delay
 }
 
@@ -177,7 +206,12 @@ proc hang_sram_clocks {detached advances} {
   }
   detailed_placement
 
-  # Every delay stage in turn
+  return [sweep_delay_stages $detached $stages $wanted]
+}
+
+# Try every delay stage master on every branch and keep the one nearest the
+# wanted arrival (a dict by pin), aiming 30 ps early; returns the worst miss
+proc sweep_delay_stages {detached stages wanted} {
   set misses {}
   foreach master $::delay_masters {
     foreach stage $stages {
@@ -192,7 +226,6 @@ proc hang_sram_clocks {detached advances} {
     }
   }
 
-  # The nearest of each
   set worst 0.0
   foreach pair $detached stage $stages {
     lassign $pair iterm net
@@ -205,6 +238,109 @@ proc hang_sram_clocks {detached advances} {
   detailed_placement
   estimate_parasitics -placement
   return $worst
+}
+
+# A delay cell put in front of an instance's input A, beside it
+proc insert_stage {inst name master} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $output
+  $input connect $output
+  lassign [$inst getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# Partition clock pins at the top
+#
+# A partition's registers sit its whole internal tree (the latency, ns at
+# the slow corner) behind its clock pin, more than the top's own tree. The
+# partitions are therefore fed from a tap at the clock port over repeated
+# lines, and the top's tree gets a delay at its root until the partitions'
+# registers can line up with the top's. Each partition branch then gets
+# delay cells in series until it arrives as wanted.
+proc align_partition_clocks {detached latency} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set root_y [expr {[$box yMin] - round(20 * $dbu)}]
+  set tree_loads [$port_net getITerms]
+
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_partition_tap]
+  set tap_net [odb::dbNet_create $block clock_partition_tap_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $port_net
+  [$tap findITerm X] connect $tap_net
+  $tap setLocation $root_x $root_y
+  $tap setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set taps [list [list $tap $root_x $root_y [pin_arrival [get_pins clock_partition_tap/X] slow]]]
+
+  set stages {}
+  foreach pair $detached {
+    lassign $pair iterm net
+    lappend stages [connect_macro_clock $iterm 0.0 $taps]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Root delay of the top's own tree
+  set mean [mean_register_arrival slow]
+  set late 0.0
+  foreach pair $detached {
+    lassign $pair iterm net
+    set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+    set late [expr {max($late, $arrival + $latency - $mean)}]
+  }
+  puts [format "clock: partitions at best %.3f ns behind the top's registers" $late]
+  set goal [expr {$mean + $late + 0.05}]
+  set root_net [odb::dbNet_create $block clock_tree_root]
+  $root_net setSigType CLOCK
+  foreach load $tree_loads {
+    $load disconnect
+    $load connect $root_net
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_tree_root_buffer]
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm X] connect $root_net
+  $driver setLocation $root_x [expr {$root_y - round(10 * $dbu)}]
+  $driver setPlacementStatus PLACED
+  set count 0
+  while {$late > 0.0 && [mean_register_arrival slow] < $goal && $count < 12} {
+    incr count
+    insert_stage $driver clock_tree_root_delay_$count sg13g2_dlygate4sd3_1
+    estimate_parasitics -placement
+  }
+  set mean [mean_register_arrival slow]
+  puts [format "clock: %d delay cells at the root of the top's tree, mean register arrival %.3f ns" $count $mean]
+
+  # Series delay on each partition branch
+  set wanted {}
+  foreach pair $detached stage $stages {
+    lassign $pair iterm net
+    dict set wanted $iterm [expr {$mean - $latency}]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    for {set index 1} {$index <= 12} {incr index} {
+      set error [expr {[pin_arrival $pin slow] - [dict get $wanted $iterm]}]
+      if {$error > -0.35} {
+        break
+      }
+      insert_stage $stage [$stage getName]_series_$index sg13g2_dlygate4sd3_1
+      estimate_parasitics -placement
+    }
+  }
+  detailed_placement
+  return [sweep_delay_stages $detached $stages $wanted]
 }
 
 # Advance of each macro clock pin against the mean register, both corners

@@ -28,21 +28,24 @@ write_db $build/5_1_tree.odb
 estimate_parasitics -placement
 
 # SRAM clock advance
-#
-# At the top, each partition's clock pin is hung ahead by the partition's
-# own mean register latency, so its registers line up with the top's.
-set advances {}
+set memories {}
+set partitions {}
 foreach pair $sram_clocks {
-  set name [[[lindex $pair 0] getInst] getName]
-  if {[string match u_part* $name]} {
-    set latency [open $::env(BLOCK_DIR)/reports/final_clock_mean.txt]
-    dict set advances $name [dict get [read $latency] slow]
-    close $latency
+  if {[string match u_part* [[[lindex $pair 0] getInst] getName]]} {
+    lappend partitions $pair
   } else {
-    dict set advances $name 0.95
+    lappend memories $pair
   }
 }
-hang_sram_clocks $sram_clocks $advances
+hang_sram_clocks $memories 0.95
+
+# Partition clocks, against the partition's own mean register latency
+if {[llength $partitions]} {
+  set means [open $::env(BLOCK_DIR)/reports/final_clock_mean.txt]
+  set latency [dict get [read $means] slow]
+  close $means
+  align_partition_clocks $partitions $latency
+}
 detailed_placement
 
 # Timing repair against the built tree
