@@ -19,9 +19,9 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null; yosys -V 2>/dev/null)
 
 .PHONY: all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
-        cts-part grt-part route-part final-part gds-part views-part \
+        cts-part grt-part route-part eco-part final-part gds-part views-part \
         abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE \
-        cts-top grt-top route-top final-top gds-top views-top handoff
+        cts-top grt-top route-top eco-top final-top gds-top views-top handoff
 all: place-part
 
 # Content stamps
@@ -143,7 +143,14 @@ $(1)/6_2_route.inputs: $(1)/6_1_grt.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tc
 $(1)/6_2_route.odb: $(1)/6_2_route.inputs
 	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
 
-$(1)/6_final.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/final.tcl FORCE
+$(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl FORCE
+	$$(stamp)
+
+$(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
+	$$(call run,extract-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract.log)
+	$$(call run,eco-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl,$(1)/logs/6_3_eco.log)
+
+$(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)
 
 $(1)/6_final.odb: $(1)/6_final.inputs
@@ -170,6 +177,7 @@ $(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef
 cts-part: $(PART)/5_cts.odb
 grt-part: $(PART)/6_1_grt.odb
 route-part: $(PART)/6_2_route.odb
+eco-part: $(PART)/6_3_eco.odb
 final-part: $(PART)/6_final.odb
 gds-part: $(PART)/6_final.gds
 
@@ -222,6 +230,7 @@ $(TOP)/6_final.gds: $(PART)/6_final.gds
 cts-top: $(TOP)/5_cts.odb
 grt-top: $(TOP)/6_1_grt.odb
 route-top: $(TOP)/6_2_route.odb
+eco-top: $(TOP)/6_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 

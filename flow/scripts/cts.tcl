@@ -4,6 +4,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/clock.tcl
 read_db $build/4_place.odb
 read_sdc constraints/$design.func.sdc
+design_rules
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
@@ -55,8 +56,11 @@ detailed_placement
 # input get hold repair with the functional ones.
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+design_rules
 set_propagated_clock [all_clocks]
 free_scan_enable
+place_macro_ties
+detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -1,7 +1,7 @@
 # Final database of either level: netlist, DEF, parasitics and timing reports
 
 source flow/scripts/setup.tcl
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl

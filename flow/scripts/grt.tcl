@@ -5,6 +5,7 @@ source flow/scripts/clock.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
+design_rules
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
@@ -41,6 +42,15 @@ repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
+
+# Timing repair can leave a long net on a weak driver, so the electrical
+# repair runs again and setup repair once more after it
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
 
 # Antennas
 #

@@ -2,7 +2,6 @@
 
 source flow/scripts/setup.tcl
 read_db $build/6_1_grt.odb
-read_guides $build/route.guide
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
@@ -13,8 +12,8 @@ if {$design eq "audio_part"} {
 } else {
   set top_layer TopMetal1
 }
-set route_args [list -output_drc $build/reports/route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer $top_layer -droute_end_iter 64 -or_seed 1 -verbose 1]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set route_args [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas that the final wiring still breaks, three rounds at most

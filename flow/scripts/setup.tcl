@@ -174,3 +174,51 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports test_scan_en]
   set_false_path -from [get_ports test_scan_en]
 }
+
+# Liberty's fanout limit of 8, which repair_design reads only from the SDC
+proc design_rules {} {
+  set_max_fanout 8 [current_design]
+}
+
+# Move each tie cell that drives a single macro pin beside that pin, just
+# outside the halo, so the constant's wire stays short; legalisation follows
+proc place_macro_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(12.0 * $dbu)}]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set tie [$other getInst]
+        if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$y >= [$box yMax] - $dbu} {
+          set y [expr {[$box yMax] + $reach}]
+        } elseif {$y <= [$box yMin] + $dbu} {
+          set y [expr {[$box yMin] - $reach - 4000}]
+        } elseif {$x >= [$box xMax] - $dbu} {
+          set x [expr {[$box xMax] + $reach}]
+        } else {
+          set x [expr {[$box xMin] - $reach - 2000}]
+        }
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved macro tie cells moved beside their pins"
+}

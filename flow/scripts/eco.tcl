@@ -1,0 +1,87 @@
+# Timing and electrical repair on the routed database of either level
+
+source flow/scripts/setup.tcl
+read_db $build/6_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+design_rules
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+if {$design eq "audio_part"} {
+  set top_layer Metal5
+} else {
+  set top_layer TopMetal1
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+
+# Parasitics of the routed wires
+read_spef $build/6_2_route.spef
+report_stage_timing eco_before
+
+# Every cell as it stands, to find what the repair touched
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.04 -allow_setup_violations
+
+# Only new and resized cells move while the rest stays locked
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+# Wires of every net on a changed cell are routed anew
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $build/6_3_eco.odb
