@@ -126,6 +126,34 @@ set routing_ok [regexp {set_routing_layers -signal Metal2-(\S+)} $settings -> ro
 result "routing layers" [expr {$routing_ok && $routing_top eq $top_signal_layer}] \
   "signal routing up to [expr {$routing_ok ? $routing_top : {none}}] (want $top_signal_layer)"
 
+# Scan chains of the top's own registers
+set off_chain {}
+set flops 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flops
+  set net [[$inst findITerm SCD] getNet]
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+  }
+  if {!$driven} {
+    lappend off_chain [$inst getName]
+  }
+}
+set chains [read [open $build/reports/scan_chains.txt]]
+set lengths [regexp -all -inline {flops (\d+)} $chains]
+set lengths [lmap {match length} $lengths {set length}]
+result "scan chains" [expr {[llength $lengths] == 4 && ![llength $off_chain] && \
+  [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+  "lengths $lengths, [llength $off_chain] of $flops flops off every chain [lrange $off_chain 0 3]"
+
 if {[llength $failures]} {
   puts "check_top_floorplan: [llength $failures] failed: $failures"
   exit 1

@@ -23,7 +23,19 @@ foreach inst $held {
 }
 
 # Scan chains of the top's own registers
+#
+# Synthesis of the top sizes some high-fanout registers up to
+# sg13g2_sdfrbpq_2, so every size of the scan flop is stitched here.
 source flow/scripts/scan.tcl
+proc scan_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 set chains [stitch_scan_chains]
 set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
