@@ -21,7 +21,7 @@ TOOLS := $(shell $(OPENROAD) -version 2>/dev/null; yosys -V 2>/dev/null)
 .PHONY: all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
         cts-part grt-part route-part eco-part final-part gds-part views-part \
         abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE \
-        cts-top grt-top route-top eco-top final-top gds-top views-top handoff
+        cts-top grt-top route-top eco-top final-top gds-top views-top handoff signoff
 all: place-part
 
 # Content stamps
@@ -264,5 +264,22 @@ check-top: $(TOP)/4_place.odb
 	$(call run,check-top,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_top_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(TOP)/logs/check_floorplan.log
 
+# Full build and sign-off
+#
+# Every level to GDS and its views, the sign-off command in full at both
+# levels (the partition first), then the project's own checks. Every step
+# runs, and the make fails at the end if any of them failed.
+signoff: handoff
+	@failed=0; \
+	for step in "$(SIGNOFF) run signoff/audio_part.toml" "$(SIGNOFF) run signoff/audio_shuffle.toml" \
+	            "$(MAKE) --no-print-directory checks" "$(MAKE) --no-print-directory checks-bad"; do \
+	  echo "== $$step"; \
+	  if ! $$step; then failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	test $$failed -eq 0
+
 # Continuous integration
 include ci.mk
+
+# The project's own sign-off scripts
+include checks.mk

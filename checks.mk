@@ -1,0 +1,102 @@
+# The project's own checks: scan shift, four-state reset run, flat timing, utilization and clocks
+
+SHELL := /bin/bash
+CHECKS := scripts/checks
+CHECKS_DIR ?= build/checks
+CHECK_OPENROAD ?= openroad
+
+# Databases and views of the stage under check; 6_final reads the netlists and
+# SPEF the flow writes, any earlier stage a netlist written here from its database
+CHECK_STAGE ?= 6_final
+CHECK_PART_DB ?= build/audio_part/$(CHECK_STAGE).odb
+CHECK_TOP_DB ?= build/audio_shuffle/$(CHECK_STAGE).odb
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_PART_NETLIST ?= build/audio_part/6_final.v
+CHECK_TOP_NETLIST ?= build/audio_shuffle/6_final.v
+else
+CHECK_PART_NETLIST ?= $(CHECKS_DIR)/audio_part_$(CHECK_STAGE).v
+CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/audio_shuffle_$(CHECK_STAGE).v
+endif
+CHECK_PART_SPEF ?= build/audio_part/6_final.spef
+CHECK_TOP_SPEF ?= build/audio_shuffle/6_final.spef
+CHECK_PART_CHAINS ?= build/audio_part/reports/scan_chains.txt
+CHECK_TOP_CHAINS ?= build/audio_shuffle/reports/scan_chains.txt
+
+.PHONY: checks checks-bad scan-shift-part scan-shift-top four-state-part four-state-top flat-timing \
+        flat-timing-estimate clock-figures-part clock-figures-top scan-shift-part-bad four-state-part-bad \
+        four-state-top-bad flat-timing-bad clock-figures-part-bad
+
+checks: scan-shift-part scan-shift-top four-state-part four-state-top flat-timing clock-figures-part clock-figures-top
+
+# Netlist of an earlier stage's database
+$(CHECKS_DIR)/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb $(CHECKS)/write_netlist.tcl
+	@mkdir -p $(CHECKS_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) -no_init -no_splash -exit $(CHECKS)/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; rm -f $@; exit 1; }
+
+# Scan shift through every chain
+scan-shift-part: $(CHECK_PART_NETLIST)
+	$(CHECKS)/scan_shift.sh audio_part $(CHECK_PART_NETLIST) $(CHECK_PART_CHAINS)
+
+scan-shift-top: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(CHECKS)/scan_shift.sh audio_shuffle $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_TOP_CHAINS) $(CHECK_PART_CHAINS)
+
+# Four-state reset run of the RTL
+four-state-part:
+	$(CHECKS)/four_state.sh audio_part
+
+four-state-top:
+	$(CHECKS)/four_state.sh audio_shuffle
+
+# Flat timing of both levels; the estimate is for placed databases without
+# a clock tree or parasitics
+flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(CHECKS)/flat_timing.sh $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)
+
+FLAT_ESTIMATE = --no-spef $(if $(filter 2_% 3_% 4_%,$(CHECK_STAGE)),--ideal)
+
+flat-timing-estimate: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(CHECKS)/flat_timing.sh $(FLAT_ESTIMATE) $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+
+# Utilization, clock skew, insertion delay and SRAM clock advance
+clock-figures-part:
+	$(CHECKS)/utilization_clock.sh audio_part $(CHECK_PART_DB) $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_PART_SPEF))
+
+clock-figures-top:
+	$(CHECKS)/utilization_clock.sh audio_shuffle $(CHECK_TOP_DB) $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_TOP_SPEF))
+
+# Each check on a broken input: the target passes only when the check fails
+# for the expected reason
+define expect_fail
+@mkdir -p $(CHECKS_DIR)
+@if $(1) > $(CHECKS_DIR)/$@.log 2>&1; then \
+  cat $(CHECKS_DIR)/$@.log; echo "FAIL $@: the check passed a broken input"; exit 1; \
+fi; \
+verdict=$$(grep '^FAIL ' $(CHECKS_DIR)/$@.log | tail -1); \
+if echo "$$verdict" | grep -q -E '$(2)'; then \
+  echo "PASS $@: $$verdict"; \
+else \
+  cat $(CHECKS_DIR)/$@.log; echo "FAIL $@: the check failed for another reason than '$(2)'"; exit 1; \
+fi
+endef
+
+checks-bad: scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad
+
+scan-shift-part-bad: $(CHECK_PART_NETLIST)
+	$(CHECKS)/break_input.sh chain $(CHECK_PART_NETLIST) $(CHECKS_DIR)/audio_part_cut.v
+	$(call expect_fail,SCAN_BITS=64 $(CHECKS)/scan_shift.sh audio_part $(CHECKS_DIR)/audio_part_cut.v $(CHECK_PART_CHAINS),^FAIL scan shift audio_part: 1 of 4 chains)
+
+four-state-part-bad:
+	$(CHECKS)/break_input.sh rtl audio_part $(CHECKS_DIR)/rtl_audio_part_bad
+	$(call expect_fail,$(CHECKS)/four_state.sh audio_part $(CHECKS_DIR)/rtl_audio_part_bad,[1-9][0-9]* unknown values)
+
+four-state-top-bad:
+	$(CHECKS)/break_input.sh rtl audio_shuffle $(CHECKS_DIR)/rtl_audio_shuffle_bad
+	$(call expect_fail,$(CHECKS)/four_state.sh audio_shuffle $(CHECKS_DIR)/rtl_audio_shuffle_bad,[1-9][0-9]* unknown values)
+
+flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	$(CHECKS)/break_input.sh sdc constraints/audio_shuffle.func.sdc $(CHECKS_DIR)/audio_shuffle_4ns.func.sdc
+	$(call expect_fail,$(CHECKS)/flat_timing.sh --sdc func=$(CHECKS_DIR)/audio_shuffle_4ns.func.sdc $(FLAT_ESTIMATE) $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),setup WNS -[0-9.]+ ns .func)
+
+clock-figures-part-bad:
+	$(call expect_fail,$(CHECKS)/utilization_clock.sh audio_part build/audio_part/4_place.odb,no clock tree)

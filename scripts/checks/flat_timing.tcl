@@ -1,0 +1,113 @@
+# One mode and corner of the flat timing run, the four partitions linked into the top
+
+set corner $::env(FLAT_CORNER)
+set ideal $::env(FLAT_IDEAL)
+set prefix $::env(FLAT_REPORT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Libraries of the corner
+set suffixes {
+  slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+lassign [dict get $suffixes $corner] cells sram_suffix
+read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/$sram$sram_suffix.lib
+}
+
+# Netlists and parasitics
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design audio_shuffle
+
+set parts [get_cells u_part*]
+if {[llength $parts] != 4} {
+  error "found [llength $parts] partition instances, not 4"
+}
+foreach part $parts {
+  if {[get_property $part ref_name] ne "audio_part"} {
+    error "[get_full_name $part] is not an audio_part"
+  }
+}
+
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach part $parts {
+    read_spef -path [get_full_name $part] $::env(FLAT_PART_SPEF)
+  }
+
+  # Every net with a load must have its parasitics. Unused macro outputs
+  # and spare cells have none.
+  report_parasitic_annotation -report_unannotated > ${prefix}_unannotated.txt
+  set stream [open ${prefix}_unannotated.txt]
+  set missing 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Found ([0-9]+) partially} $line -> partial] && $partial > 0} {
+      error "$partial nets partially annotated, see ${prefix}_unannotated.txt"
+    }
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {[llength $net] && [llength [get_pins -of_objects $net]] > 1} {
+        incr missing
+      }
+    }
+  }
+  close $stream
+  if {$missing} {
+    error "$missing driven nets without parasitics, see ${prefix}_unannotated.txt"
+  }
+}
+
+# Constraints of the mode
+#
+# With the tree marked as built, the SDC counts the port budgets from the
+# mean register arrival.
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+
+# Whole design
+set figures [list \
+  setup_wns [worst_slack -max] setup_tns [sta::total_negative_slack -max] \
+  hold_wns [worst_slack -min] hold_tns [sta::total_negative_slack -min]]
+puts "FIGURES $figures"
+report_checks -path_delay max -format full_clock -digits 3 > ${prefix}_worst_setup.txt
+report_checks -path_delay min -format full_clock -digits 3 > ${prefix}_worst_hold.txt
+
+# Paths across a partition boundary, the scan ports apart because their
+# input and output delays hide every other crossing
+set crossings {}
+foreach direction {input output} {
+  foreach pin [get_pins -filter "direction == $direction" u_part*/*] {
+    set group [expr {$direction eq "input" ? "into" : "out_of"}]
+    if {[string match test_scan_* [get_property $pin name]]} {
+      set group scan_$group
+    }
+    dict lappend crossings $group $pin
+  }
+}
+set file [open ${prefix}_crossing.txt w]
+foreach check {setup hold} delay {max min} {
+  dict for {direction pins} $crossings {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    puts $file "# $check, paths $direction a partition"
+    foreach end $ends {
+      puts $file [format "%9.3f  %s -> %s" [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    if {[llength $ends]} {
+      set worst [lindex $ends 0]
+      puts [format "CROSSING %s %s %.3f %s -> %s" $check $direction [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    } else {
+      puts "CROSSING $check $direction none"
+    }
+  }
+}
+close $file
+puts "SESSION DONE"
