@@ -247,3 +247,193 @@ What the bench does not cover
 Scan shift, the four-state reset run, gate-level runs from random starts and the
 late change are run separately. The bench never writes a file and reads only its
 case folder.
+
+Sign-off checks
+---------------
+
+Beside the ``signoff`` command we run four checks of our own, written in
+``checks.mk`` with the scripts in ``scripts/checks``. ``make checks`` runs all of
+them at both levels, and ``make signoff`` runs it after the sign-off command,
+followed by ``make checks-bad``. Every script ends with one line starting
+``PASS`` or ``FAIL`` and exits non-zero on a fail. A missing tool, file or
+report line, a line it cannot parse, a crash or a time-out also ends in
+``FAIL``. Work files, logs and reports go to ``build/checks``.
+
+``CHECK_STAGE`` selects the database (default ``6_final``), for example
+``make scan-shift-part CHECK_STAGE=5_cts``. At ``6_final`` the checks read the
+netlists and SPEF that the flow writes. At an earlier stage a netlist is written
+from ``build/LEVEL/CHECK_STAGE.odb`` by ``write_netlist.tcl``, without fill,
+decap and tap cells, to ``build/checks/LEVEL_CHECK_STAGE.v``.
+
+=================== ========= ================================================ =========================
+check               tool      input                                            time limit
+=================== ========= ================================================ =========================
+scan shift          Icarus    netlist of the stage, chain report of the level   3,600 s (``SCAN_SECONDS``)
+four-state reset    Icarus    RTL in ``rtl/``                                   600 s
+                                                                                (``FOUR_STATE_SECONDS``)
+flat timing         OpenSTA   final netlists and SPEF of both levels            3,600 s per mode and
+                                                                                corner (``FLAT_SECONDS``)
+utilization, clocks OpenROAD  database of the stage, final SPEF at ``6_final``  1,800 s per corner
+                                                                                (``FIGURES_SECONDS``)
+=================== ========= ================================================ =========================
+
+Scan shift
+~~~~~~~~~~
+
+``scan-shift-part`` and ``scan-shift-top`` simulate the netlist with
+``test_scan_en`` high, reset inactive and every functional input idle, at a
+40 ns clock. Each chain is fed its own pseudo-random stream, and the bench
+compares every ``test_scan_out`` bit with the bit that went in one chain length
+earlier. The lengths come from the flow's report
+(``build/LEVEL/reports/scan_chains.txt``), which must list exactly four chains,
+so a break or a length other than the reported one fails. By default every
+chain carries as many pattern bits as the longest chain has flops (``SCAN_BITS``
+sets fewer), so each bit passes every flop of its chain. At the top the
+partition netlist is linked in and the bench drives all 20 chains, 0 to 3 being
+the top's own and 4p + 4 to 4p + 7 those of partition p.
+
+The check also counts every flip-flop instance (``sg13g2_df*``, ``sg13g2_sdf*``)
+in the netlists, except the spare cells (``spare_*``), and fails unless the
+chain lengths add up to that count. At the top the count is the top's flops plus
+four times the partition's.
+
+The bench uses a private copy of the kit's cell models, written to the work
+folder, in which the flip-flop outputs have 0.1 ns of delay. With the kit's
+zero-delay models, a flop behind more clock buffers or a clock gate than its
+chain neighbour takes its clock a delta cycle later and captures the
+neighbour's new value, so Icarus loses bits behind a clock tree. The delay
+stands in for the clock-to-output time, and the check shows connectivity and
+shift order only. Hold on the chains is a
+matter for the shift mode of timing, and capture, coverage and the reset pins of
+the flops are not exercised.
+
+Four-state reset run
+~~~~~~~~~~~~~~~~~~~~
+
+``four-state-part`` and ``four-state-top`` run the RTL of the level in Icarus
+with ``tb/four_state_tb.sv`` and the kit's cell and SRAM models. Reset is held
+low for the minimum of four cycles from time 0, at the 8.695 ns period with scan
+enable low, every input idle and the ready inputs high. From the release of
+reset, the outputs are checked for unknown bits at every falling edge. Outputs
+that carry a word only while a qualifier is high are treated as data and
+checked only then.
+
+=============== ================================================ =========================================
+level           checked in every cycle                           treated as data, checked only while
+=============== ================================================ =========================================
+audio_part      ``rx0_ready``, ``rx1_ready``, ``cfg_ack``,       ``cfg_rdata`` (``cfg_ack``), ``bank_addr``
+                ``bank_we``, ``test_scan_out``                   and ``bank_wdata`` (``bank_we``)
+audio_shuffle   ``anc_rxN_ready``, ``anc_txN_valid``,            ``anc_txN_data`` (``anc_txN_valid``),
+                ``ctl_ready``, ``sts_valid``, ``test_scan_out``  ``sts_data`` (``sts_valid``)
+=============== ================================================ =========================================
+
+Ready (``rx0_ready`` in the partition, ``ctl_ready`` at the top) must rise
+within 700 cycles. A short configuration follows, with register writes and reads
+made as the top makes them in the partition and as control commands at the top,
+where the four reads must return 12 status words, and 300 idle cycles end the
+run. It passes when ready has risen, every access is answered within 3,000
+cycles and no unknown value was seen. The result line gives the cycle, counted
+from the end of reset, at which ready rose.
+
+The run is on the RTL, not a netlist, and Icarus takes the ``else`` branch of an
+``if`` on an unknown condition, so an unknown register can hide behind such a
+branch. Internal registers are seen only through the outputs, and there is a
+single reset from time 0. Resets in mid-traffic are in the bench's
+``reset_mid`` run, in two states.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat-timing`` times ``audio_shuffle`` in OpenSTA with its four ``u_part``
+instances linked from the partition netlist rather than from the partition's
+timing views. The top SPEF is read for the top, and the partition SPEF once on
+each instance. The session stops if there are not exactly four partitions, if
+any net is partially annotated, or if a net with a load has no parasitics. There
+is one session for each mode (``func``, ``shift``) and corner (slow at 1.08 V
+and 125 C, fast at 1.32 V and -40 C with the SRAMs at -55 C), with propagated
+clocks and the constraints of the mode (``constraints/audio_shuffle.MODE.sdc``).
+Each session gives setup and hold WNS and TNS and the worst paths into and out
+of a partition, with the scan ports in a group of their own because their port
+budgets would hide the other crossings. The check passes when setup and hold WNS
+are both at least 0 ns over all four sessions. Each session uses three threads
+(``FLAT_THREADS``).
+
+``flat-timing`` always reads the final SPEF. At an earlier stage
+``flat-timing-estimate`` times the netlists without any parasitics, and with
+ideal clocks up to ``4_place``. Its result line names the estimate, and it does
+not count as sign-off. Neither form covers crosstalk, voltage drop or a typical
+corner.
+
+Utilization and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clock-figures-part`` and ``clock-figures-top`` open the database of the stage
+in OpenROAD, once per corner. They read the level's SPEF at ``6_final`` and
+estimate parasitics from placement before it. The top also reads the partition's
+timing views from ``build/audio_part``.
+
+Utilization is the standard-cell area, fill, decap and tap cells excluded, over
+the core less the macros with a 10 um halo (``FIGURES_HALO``) and the hard
+placement blockages. Clock and repair buffers count as cells. The figure is
+reported, with no limit.
+
+The clock figures use the ``func`` constraints with propagated clocks, and the
+SDC derate is removed so that insertion delays are nominal. The rise arrival at
+every clock pin, midway between early and late, is grouped into registers,
+SRAMs and, at the top, partitions, and the report gives the count, minimum,
+mean, maximum and skew of each group. The SRAM clock advance is the mean
+register arrival less the mean SRAM arrival. The check fails when the database
+has fewer than one clock buffer or inverter per 100 register clock pins (``no
+clock tree``) or when the SRAM clock advance at the slow corner is below 0.87 ns
+(``FIGURES_MIN_ADVANCE``). Skew is reported without a limit. The table is kept
+in ``build/checks/LEVEL_utilization_clock.txt``.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``make checks-bad`` runs each check on an input broken by
+``scripts/checks/break_input.sh``. A target passes only when the check fails and
+its last ``FAIL`` line matches the expected reason. A check that passes the
+broken input, or fails for another reason, fails the target. The log is kept in
+``build/checks/TARGET.log``.
+
+========================== ===================================================== ===================================
+target                     broken input                                          expected ``FAIL``
+========================== ===================================================== ===================================
+``scan-shift-part-bad``    partition netlist with the scan input of the 1000th   ``1 of 4 chains``
+                           scan flop tied to 0, 64 pattern bits
+``four-state-part-bad``    RTL without the reset of ``rx_ready`` in              at least one unknown value
+                           ``audio_part``
+``four-state-top-bad``     RTL without the reset of ``clear_done`` in            at least one unknown value
+                           ``reset_sync``
+``flat-timing-bad``        ``func`` constraints with a 4 ns clock, timed as an   negative setup WNS in ``func``
+                           estimate
+``clock-figures-part-bad`` ``build/audio_part/4_place.odb``, before the clock    ``no clock tree``
+                           tree
+========================== ===================================================== ===================================
+
+The top's scan shift and clock figures use the same scripts as the partition's
+and have no broken-input target of their own.
+
+Results of the checks
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ============== ====================== ====================================================== =====
+check               level          database               result                                                 time
+=================== ============== ====================== ====================================================== =====
+scan shift          audio_part     ``4_place``            PASS, 4 chains of 2,300, 9,200 of 9,200 flip-flops     189 s
+                                                          on a chain
+scan shift          audio_part     ``5_cts``              PASS, 9,200 of 9,200 flip-flops on a chain             254 s
+scan shift          audio_shuffle  ``4_place``            FAIL, all 20 chains shift, 62 top flip-flops on no     -
+                                                          chain
+four-state reset    audio_part     RTL                    PASS, ready 513 cycles after reset, no unknown value   -
+four-state reset    audio_shuffle  RTL                    PASS, ready 516 cycles after reset, no unknown value   -
+utilization, clocks audio_part     ``5_cts``              utilization 69.0%, register skew 0.594 ns at slow      -
+=================== ============== ====================== ====================================================== =====
+
+The 62 flip-flops off the top's chains, of 5,118 in the top, had been sized up
+to ``sg13g2_sdfrbpq_2`` by synthesis, and the stitcher then took only the ``_1``
+size. It now stitches every size of the scan flop, and the top has not been
+checked again since. The partition's utilization after clock tree
+synthesis includes the clock buffers. Flat timing has not yet been run with
+routed parasitics.
