@@ -253,9 +253,10 @@ word  content
 is answered on the status stream by ``{2'b10, 4'b0000, target}`` and then the
 read data's high and low bytes as two words with bits 9 and 8 clear. A
 write has no answer. Commands are carried out in order. A command starts when
-every partition has acknowledged the one before it, and ``ctl_ready`` falls while a
-complete command waits to start. A command that follows the last coefficient write
-of a load therefore applies after that write is in ``u_coef``. A read of a live counter
+every partition has acknowledged the command before it and the answer of any read
+before it is queued. While a complete command waits to start, or a read is carried
+out, the decoder accepts at most one more word. A command that follows the last
+coefficient write of a load therefore applies after that write is in ``u_coef``. A read of a live counter
 returns its value in some cycle during the read, so the order against a
 concurrent update is free.
 
@@ -286,8 +287,10 @@ port                                 dir   function
 ``rxK_ready``                        out   high after clearing, in every cycle
 ``house_sample``                     in    house pulse, two cycles behind the top's port
 ``house_slot[3:0]``                  in    slot of the current house period, updated with ``house_sample``
-``cfg_req``, ``cfg_we``              in    one-cycle configuration request and its direction
-``cfg_addr[13:0]``, ``cfg_wdata[15:0]`` in configuration address and write data
+``cfg_req``                          in    one-cycle configuration request
+``cfg_we``                           in    1 for a write, 0 for a read
+``cfg_addr[13:0]``                   in    configuration address
+``cfg_wdata[15:0]``                  in    configuration write data
 ``cfg_ack``                          out   one-cycle acknowledge, one per request
 ``cfg_rdata[15:0]``                  out   read data, valid with ``cfg_ack``
 ``bank_we``                          out   one-cycle bank write

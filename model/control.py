@@ -253,7 +253,17 @@ def read_register(command, early, late, top, partitions, configs, formatters, re
     if address == FIGURE_ADDRESS:
         return None
     if address < 0x800:
-        raise ModelAmbiguity("coefficient reads are not modelled")
+        value = None
+        for write in configs[command.target].coef_writes:
+            if write["address"] != address:
+                continue
+            if write["late_apply"] < early:
+                value = write["value"] & 0xFFFF
+            elif write["early_apply"] <= late:
+                raise ModelAmbiguity("coefficient read overlaps its write")
+        if value is None:
+            raise ModelAmbiguity("coefficient 0x%03X read before it is written" % address)
+        return value
     if address in (0x1000, 0x1001, 0x1002):
         writes = {0x1000: configs[command.target].control_writes,
                   0x1001: configs[command.target].k1_writes,

@@ -144,8 +144,9 @@ class Case:
             for address, channel in enumerate(slot_map):
                 cycle = self.command(cycle, write_command(4, address, channel)) + 5
         if status is not None:
-            for index, value in enumerate(status):
-                self.command(0, write_command(4, 0x100 + index, value))
+            # last index first, so a byte that takes every write ends up wrong
+            for index in reversed(range(len(status))):
+                self.command(0, write_command(4, 0x100 + index, status[index]))
         if barred is not None:
             self.command(0, write_command(4, 0x121, barred[0]))
             self.command(0, write_command(4, 0x122, barred[1]))
@@ -746,7 +747,10 @@ def case_reset_mid():
     case.timed(ready, broadcast_command(0x1001, 4), first=True)
     case.command(0, broadcast_command(0x1002, 9))
     quiet = case.load_coefficients(case.ctl_last + 1, windowed_sinc())
-    unmute = case.timed(quiet, broadcast_command(0x1000, 0))
+    # The unmute stays the last partition command before the mid-run reset, so a
+    # request left over from before that reset would show as unmuted outputs.
+    case.reads(case.ctl_last + 1, [(p, address) for p in range(4) for address in (0x1001, 0x1002)])
+    unmute = case.timed(max(quiet, case.ctl_last + 20), broadcast_command(0x1000, 0))
     house = unmute + 3000
     a = FORMATS["1080i50"]
     line_start = house + 700
@@ -928,7 +932,11 @@ def case_interp_edge():
                 signals[0] = Square(7 + index, 1.0)
                 signals[1] = Noise(number + 1, 1.0)
             case.plans[index].sources[group] = Source(int(start), ppm, signals)
-    end_reads(case, case.end - 12_000, errors=False)
+    # coefficient read-back, every word lane and both ends of the memory
+    addresses = [0x000, 0x001, 0x002, 0x003, 0x416, 0x7FF]
+    cycle = case.reads(case.end - 16_000, [(p, addresses[(p + k) % 6]) for p in range(4)
+                                           for k in range(3)])
+    end_reads(case, max(cycle, case.end - 12_000), errors=False)
     case.checks += [("unlock", 0), ("phase31", ">0"), ("double", ">0")]
     return case
 
