@@ -458,6 +458,44 @@ setup leave about 2.1 ns of slack at 8.695 ns with 0.26 ns of uncertainty, and
 but ``A_DIN`` has a negative setup and the enables have 0.33 ns, so the SRAM
 inputs keep more than 5 ns.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its register tree with the memory and partition clock pins
+taken off, at most 8 sinks a leaf (Liberty's fanout limit holds on clock nets
+too), then hangs each of those pins back on the built tree. A branch starts at
+a tree buffer, runs through a repeater every 400 um, a delay cell and a
+sg13g2_buf_8 beside the pin. The clock script picks the tap by estimate, then
+tries each delay cell (sg13g2_buf_2 and the three sg13g2_dlygate4sd cells) and
+keeps the one whose measured arrival comes nearest the wanted one. In the
+partition the tree reaches its registers at 2.54 ns (slow corner, mean) and the
+three memories are hung 0.97 to 1.00 ns ahead of that (run P2).
+
+================================== ============ ============
+partition clock tree (run P2)      slow, ns     fast, ns
+================================== ============ ============
+mean register arrival              2.541        1.336
+``u_coef`` advance                 0.970        0.373
+``u_hist0`` advance                0.997        0.398
+``u_hist1`` advance                0.981        0.428
+================================== ============ ============
+
+The fast-corner advance is lower than the 0.45 ns estimated above, because the
+delay cells and the tree's buffers do not scale alike, so a little more hold is
+repaired at the fast corner than planned.
+
+A partition's registers sit its whole internal tree behind its clock pin, and
+that is more than the top's own tree would be. Hung on the top's tree, the four
+partitions came out 0.06 to 1.54 ns behind the top's registers. The top
+therefore feeds each partition from a tap at the clock port over repeated
+lines, and puts delay cells at the root of its own tree until the partitions'
+registers can line up with its own. Each partition branch then gets delay cells
+in series until it arrives the partition's mean latency ahead of the top's mean
+register. The top's registers then see their clock about 5 ns after the port
+at the slow corner, and each partition's about as late. The banks are hung
+0.95 ns ahead like the partition memories. The partition latency comes from
+the routed partition's own report, so the top's tree follows the partition.
+
 Wires and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -148,7 +148,9 @@ Runs
 
 The house and input formats are 1080i/50 unless the table says otherwise. Every
 run starts with a reset, the configuration and a full coefficient load with the
-partitions muted, and most runs end with reads of the partition counters.
+partitions muted, and most runs end with reads of the partition counters. The
+model gives the answer of a coefficient or gain read like that of any other
+register, so the bench compares the data of every read.
 
 .. list-table::
    :header-rows: 1
@@ -163,23 +165,24 @@ partitions muted, and most runs end with reads of the partition counters.
      - All 32 groups locked to sources within 100 ppm, a random slot map and
        every output at full rate. The house timing runs from reset, so a whole
        192-frame channel status block goes out on every output (bytes, CRCC,
-       ``z`` on ``house_block``, ``c`` and parity of every subframe), and the
-       configured bytes are read back. The worst house period is read as
-       ``mac_cycles``.
+       ``z`` on ``house_block``, ``c`` and parity of every subframe). The
+       status bytes are written last index first, so that a byte which took
+       every write would go out wrong, and are read back. The worst house
+       period is read as ``mac_cycles``.
      - R2, S1, throughput, power activity
    * - hd_1080p24_gap
-     - 200,000
+     - 146,000
      - 1080p/24 house and inputs at 74.25 MHz, each input passing its
        switching-line gap at its own time, with no drop, miss or unlock.
      - R1
    * - overflow
-     - 170,000
+     - 116,000
      - One group of input 3 sends every packet three times for six samples, so
        its pending buffer fills and drops while the other groups of that input
        go on.
      - R1
    * - house_phase
-     - 330,000
+     - 276,000
      - Outputs 0 to 4 held at the second word of each sample and released after
        a sweep of delays, so a house pulse meets every position of a sample.
        Output 5 is held for two house periods and output 6 falls behind. Every
@@ -188,25 +191,26 @@ partitions muted, and most runs end with reads of the partition counters.
        output slips (output 7 twice), and the slip counts are read.
      - R3, S4
    * - line_field
-     - 260,000
+     - 206,000
      - One control packet per group and field, clock-phase words at 1080i/50
        and, after a rate change of formatters and parsers, at 1080i/59.94, and a
        second barred index moved into view.
      - R4, S1, S5, S6
    * - coef_reload
-     - 420,000
+     - 161,000
      - Mute, a new coefficient set loaded in mid-traffic and unmute, with
        invalid zeros exactly while muted.
      - R5
    * - reset_mid
-     - 172,000
+     - 118,000
      - Minimum-length resets at the start and in mid-traffic, a word on every
-       input and a timed read in the first cycle after ready rises, every output
+       input and a timed read in the first cycle after ready rises, the gains
+       of every partition read back before the first unmute, every output
        held inside a packet across the reset and slipping at once afterwards,
        and at the end an output held while idle across two line pulses.
      - R6, R8
    * - bad_packets
-     - 170,000
+     - 116,000
      - Checksum and ECC faults on several inputs, a failing first packet before
        lock in every partition (two with a corrupted clock-phase word), a group
        in every partition that loses twelve packets, unlocks and locks again
@@ -214,9 +218,11 @@ partitions muted, and most runs end with reads of the partition counters.
        packets, a command cut short and reads of unused addresses.
      - R10, S3
    * - interp_edge
-     - 180,000
+     - 126,000
      - A random coefficient set, phases near the top of phase 31 and sources at
-       up to 400 ppm, so some periods commit two samples.
+       up to 400 ppm, so some periods commit two samples. Twelve coefficients
+       are read back, three from each partition, from both ends of the memory
+       and in every word lane.
      - S2
 
 Rows R7, R9, R11, R12 and R13 are covered by the four-state reset run and by
@@ -225,21 +231,94 @@ implementation runs, not by this bench. Row R10 is also run on the late change.
 Results
 -------
 
-All nine runs pass on the RTL, with ``mac_cycles`` at 1,385 in the workload run
-(the limit is 2,395). Under ``signoff run --only bench`` the runs took 55 s
-together, over the 40 s budget. With ``tb/bench.mk`` on a loaded machine they
-take 90 to 110 s. About half of the time goes into the kit's clock-gate model (a
-UDP latch per gate, 397 gates in the design), and the coefficient load at the
-start of each run takes about 78,000 cycles, because each broadcast write waits
-for the full handshake with all four partitions. Both are listed as open.
+All nine runs pass on the RTL, with ``mac_cycles`` at 1,383 in the workload run
+(the limit is 2,395). Under ``signoff run --only lock,design,bench`` the runs of
+``audio_shuffle`` take 28.7 to 33.8 s together (``rtl_simulation_s``, at a
+machine load of about 10) and those of ``audio_part`` up to 37.8 s, within the
+40 s budget. With ``tb/bench.mk`` they take 43 s at a load of about 6, 13 s of
+it in the workload run.
 
-The sign-off mutant check passed at the top level with four survivors in each of
-its two draws. The stimulus added since then targets each of them: a mid-sample
-overrun on every output, failing first packets before lock in every partition,
-relocks over a filled history, and outputs held across a mid-sample reset. A
-house pulse during clearing is not driven, because the specification does not
-yet define what it does, and slip-count saturation at 255 needs more slips than
-a short run can give.
+The runs used to take 56.7 s under the sign-off tool. Two changes of the design
+brought that down. The partition's configuration writes are posted, with
+``cfg_req`` a one-cycle pulse, and a coefficient write takes about 5 to 6
+cycles instead of about 37. The coefficient load at the start of a run is a
+fraction of what it was, and the runs were shortened to match. The slot tables
+and the channel status bytes also have one clock gate each, which leaves 255
+gates in the design instead of 397. The kit models every gate with a UDP latch,
+and these gates had taken about half of the simulation time.
+
+===================== ============== =================
+mutant check          ``audio_part`` ``audio_shuffle``
+===================== ============== =================
+caught, all modules   27 of 30       29 of 30
+caught, control logic 18 of 20       17 of 20
+lines covered         98.3%          not run
+branches covered      97.3%          not run
+===================== ============== =================
+
+The posted writes and the shared clock gates had left new survivors, and three
+changes of the cases catch them. The model now answers coefficient reads,
+interp_edge reads twelve coefficients back and reset_mid the gains, and workload
+writes the channel status bytes last index first. The survivors below remain
+open weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Level
+     - Place
+     - Mutant
+     - Why no run catches it
+   * - ``audio_part``
+     - ``part_config.sv`` line 85
+     - bit 6 of the read data sent with a write acknowledge
+     - The decoder never reads the data of a write acknowledge, so the bit
+       cannot reach an output of the top.
+   * - ``audio_part``
+     - ``pending_buffer.sv`` line 73
+     - ``count != DEPTH`` held at 1, so a full group takes one more packet
+     - The overflow run fills the entries of a single group only, so the test
+       is never decided in the others. Held in every group, the same change
+       fails that run.
+   * - ``audio_part``
+     - ``rate_tracker.sv`` line 151
+     - ``!entry_taken`` held
+     - The test decides only in the period after a group's seventh miss in a
+       row. No run has a group miss exactly seven periods and then take a
+       packet, and a group that misses an eighth unlocks (bad_packets).
+   * - ``audio_part``
+     - ``filter_sequencer.sv`` line 540
+     - bit 60 of the write mask while the history is cleared
+     - Bits 63 to 58 and 31 to 26 of a history word are never read.
+   * - ``audio_part``
+     - ``filter_sequencer.sv`` line 255
+     - the ``step_valid`` case match of the idle commit state held at 1
+     - Not yet explained. Held for the whole branch, the same change fails every
+       run, so the survivor acts on a narrower part of it.
+   * - ``audio_shuffle``
+     - ``clock_gate.sv`` line 11
+     - clock inverted on one pending-buffer gate of ``u_part3``
+     - The entry then loads on the falling edge, half a cycle early and with
+       the same data, and it is read only after a later house pulse. A
+       two-state bench with zero delays cannot see this.
+   * - ``audio_shuffle``
+     - ``mac_array.sv`` line 177
+     - the ``hist_tag_delay`` compare held at 1
+     - The word register then also loads in cycles with another read or none.
+       Held in every partition, the change still passes all nine runs, so with
+       the present read schedule the compare looks redundant. We have not
+       shown that it is.
+   * - ``audio_shuffle``
+     - ``filter_sequencer.sv`` line 134
+     - ``phase != CLEAR`` held at 1
+     - Only a house pulse during clearing shows it, and no run drives one
+       because the specification does not define what it does.
+   * - ``audio_shuffle``
+     - ``anc_formatter.sv`` line 172
+     - slip-count saturation at 255
+     - It needs 255 slips on one output, more than a run of this length can
+       give.
 
 What the bench does not cover
 -----------------------------
