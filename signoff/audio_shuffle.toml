@@ -32,3 +32,9 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Feed points for the static drop: flip-chip bumps on the TopMetal2 straps
+[power]
+# Written by scripts/power_sources.tcl from the top's floorplan
+sources.VDD = [["TopMetal2", 120.16, 79.38], ["TopMetal2", 320.16, 79.38], ["TopMetal2", 520.16, 79.38], ["TopMetal2", 720.16, 79.38], ["TopMetal2", 920.16, 79.38], ["TopMetal2", 1120.16, 79.38], ["TopMetal2", 1320.16, 79.38], ["TopMetal2", 1520.16, 79.38], ["TopMetal2", 1720.16, 79.38], ["TopMetal2", 1920.16, 79.38], ["TopMetal2", 2120.16, 79.38], ["TopMetal2", 2320.16, 79.38], ["TopMetal2", 2520.16, 79.38], ["TopMetal2", 2720.16, 79.38], ["TopMetal2", 2920.16, 79.38], ["TopMetal2", 3120.16, 79.38], ["TopMetal2", 3320.16, 79.38], ["TopMetal2", 3520.16, 79.38], ["TopMetal2", 3720.16, 79.38], ["TopMetal2", 3920.16, 79.38], ["TopMetal2", 4120.16, 79.38], ["TopMetal2", 4320.16, 79.38], ["TopMetal2", 4520.16, 79.38], ["TopMetal2", 4720.16, 79.38], ["TopMetal2", 120.16, 306.18], ["TopMetal2", 320.16, 306.18], ["TopMetal2", 520.16, 306.18], ["TopMetal2", 720.16, 306.18], ["TopMetal2", 920.16, 306.18], ["TopMetal2", 1120.16, 306.18], ["TopMetal2", 1320.16, 306.18], ["TopMetal2", 1520.16, 306.18], ["TopMetal2", 1720.16, 306.18], ["TopMetal2", 1920.16, 306.18], ["TopMetal2", 2120.16, 306.18], ["TopMetal2", 2320.16, 306.18], ["TopMetal2", 2520.16, 306.18], ["TopMetal2", 2720.16, 306.18], ["TopMetal2", 2920.16, 306.18], ["TopMetal2", 3120.16, 306.18], ["TopMetal2", 3320.16, 306.18], ["TopMetal2", 3520.16, 306.18], ["TopMetal2", 3720.16, 306.18], ["TopMetal2", 3920.16, 306.18], ["TopMetal2", 4120.16, 306.18], ["TopMetal2", 4320.16, 306.18], ["TopMetal2", 4520.16, 306.18], ["TopMetal2", 4720.16, 306.18], ["TopMetal2", 120.16, 532.98], ["TopMetal2", 320.16, 532.98], ["TopMetal2", 520.16, 532.98], ["TopMetal2", 720.16, 532.98], ["TopMetal2", 920.16, 532.98], ["TopMetal2", 1120.16, 532.98], ["TopMetal2", 1320.16, 532.98], ["TopMetal2", 1520.16, 532.98], ["TopMetal2", 1720.16, 532.98], ["TopMetal2", 1920.16, 532.98], ["TopMetal2", 2120.16, 532.98], ["TopMetal2", 2320.16, 532.98], ["TopMetal2", 2520.16, 532.98], ["TopMetal2", 2720.16, 532.98], ["TopMetal2", 2920.16, 532.98], ["TopMetal2", 3120.16, 532.98], ["TopMetal2", 3320.16, 532.98], ["TopMetal2", 3520.16, 532.98], ["TopMetal2", 3720.16, 532.98], ["TopMetal2", 3920.16, 532.98], ["TopMetal2", 4120.16, 532.98], ["TopMetal2", 4320.16, 532.98], ["TopMetal2", 4520.16, 532.98], ["TopMetal2", 4720.16, 532.98], ["TopMetal2", 120.16, 759.78], ["TopMetal2", 320.16, 759.78], ["TopMetal2", 520.16, 759.78], ["TopMetal2", 720.16, 759.78], ["TopMetal2", 920.16, 759.78], ["TopMetal2", 1120.16, 759.78], ["TopMetal2", 1320.16, 759.78], ["TopMetal2", 1520.16, 759.78], ["TopMetal2", 1720.16, 759.78], ["TopMetal2", 1920.16, 759.78], ["TopMetal2", 2120.16, 759.78], ["TopMetal2", 2320.16, 759.78], ["TopMetal2", 2520.16, 759.78], ["TopMetal2", 2720.16, 759.78], ["TopMetal2", 2920.16, 759.78], ["TopMetal2", 3120.16, 759.78], ["TopMetal2", 3320.16, 759.78], ["TopMetal2", 3520.16, 759.78], ["TopMetal2", 3720.16, 759.78], ["TopMetal2", 3920.16, 759.78], ["TopMetal2", 4120.16, 759.78], ["TopMetal2", 4320.16, 759.78], ["TopMetal2", 4520.16, 759.78], ["TopMetal2", 4720.16, 759.78], ["TopMetal2", 120.16, 986.58], ["TopMetal2", 320.16, 986.58], ["TopMetal2", 520.16, 986.58], ["TopMetal2", 720.16, 986.58], ["TopMetal2", 920.16, 986.58], ["TopMetal2", 1120.16, 986.58], ["TopMetal2", 1320.16, 986.58], ["TopMetal2", 1520.16, 986.58], ["TopMetal2", 1720.16, 986.58], ["TopMetal2", 1920.16, 986.58], ["TopMetal2", 2120.16, 986.58], ["TopMetal2", 2320.16, 986.58], ["TopMetal2", 2520.16, 986.58], ["TopMetal2", 2720.16, 986.58], ["TopMetal2", 2920.16, 986.58], ["TopMetal2", 3120.16, 986.58], ["TopMetal2", 3320.16, 986.58], ["TopMetal2", 3520.16, 986.58], ["TopMetal2", 3720.16, 986.58], ["TopMetal2", 3920.16, 986.58], ["TopMetal2", 4120.16, 986.58], ["TopMetal2", 4320.16, 986.58], ["TopMetal2", 4520.16, 986.58], ["TopMetal2", 4720.16, 986.58], ["TopMetal2", 120.16, 1213.38], ["TopMetal2", 320.16, 1213.38], ["TopMetal2", 520.16, 1213.38], ["TopMetal2", 720.16, 1213.38], ["TopMetal2", 920.16, 1213.38], ["TopMetal2", 1120.16, 1213.38], ["TopMetal2", 1320.16, 1213.38], ["TopMetal2", 1520.16, 1213.38], ["TopMetal2", 1720.16, 1213.38], ["TopMetal2", 1920.16, 1213.38], ["TopMetal2", 2120.16, 1213.38], ["TopMetal2", 2320.16, 1213.38], ["TopMetal2", 2520.16, 1213.38], ["TopMetal2", 2720.16, 1213.38], ["TopMetal2", 2920.16, 1213.38], ["TopMetal2", 3120.16, 1213.38], ["TopMetal2", 3320.16, 1213.38], ["TopMetal2", 3520.16, 1213.38], ["TopMetal2", 3720.16, 1213.38], ["TopMetal2", 3920.16, 1213.38], ["TopMetal2", 4120.16, 1213.38], ["TopMetal2", 4320.16, 1213.38], ["TopMetal2", 4520.16, 1213.38], ["TopMetal2", 4720.16, 1213.38], ["TopMetal2", 120.16, 1440.18], ["TopMetal2", 320.16, 1440.18], ["TopMetal2", 520.16, 1440.18], ["TopMetal2", 720.16, 1440.18], ["TopMetal2", 920.16, 1440.18], ["TopMetal2", 1120.16, 1440.18], ["TopMetal2", 1320.16, 1440.18], ["TopMetal2", 1520.16, 1440.18], ["TopMetal2", 1720.16, 1440.18], ["TopMetal2", 1920.16, 1440.18], ["TopMetal2", 2120.16, 1440.18], ["TopMetal2", 2320.16, 1440.18], ["TopMetal2", 2520.16, 1440.18], ["TopMetal2", 2720.16, 1440.18], ["TopMetal2", 2920.16, 1440.18], ["TopMetal2", 3120.16, 1440.18], ["TopMetal2", 3320.16, 1440.18], ["TopMetal2", 3520.16, 1440.18], ["TopMetal2", 3720.16, 1440.18], ["TopMetal2", 3920.16, 1440.18], ["TopMetal2", 4120.16, 1440.18], ["TopMetal2", 4320.16, 1440.18], ["TopMetal2", 4520.16, 1440.18], ["TopMetal2", 4720.16, 1440.18], ["TopMetal2", 120.16, 1666.98], ["TopMetal2", 320.16, 1666.98], ["TopMetal2", 520.16, 1666.98], ["TopMetal2", 720.16, 1666.98], ["TopMetal2", 920.16, 1666.98], ["TopMetal2", 1120.16, 1666.98], ["TopMetal2", 1320.16, 1666.98], ["TopMetal2", 1520.16, 1666.98], ["TopMetal2", 1720.16, 1666.98], ["TopMetal2", 1920.16, 1666.98], ["TopMetal2", 2120.16, 1666.98], ["TopMetal2", 2320.16, 1666.98], ["TopMetal2", 2520.16, 1666.98], ["TopMetal2", 2720.16, 1666.98], ["TopMetal2", 2920.16, 1666.98], ["TopMetal2", 3120.16, 1666.98], ["TopMetal2", 3320.16, 1666.98], ["TopMetal2", 3520.16, 1666.98], ["TopMetal2", 3720.16, 1666.98], ["TopMetal2", 3920.16, 1666.98], ["TopMetal2", 4120.16, 1666.98], ["TopMetal2", 4320.16, 1666.98], ["TopMetal2", 4520.16, 1666.98], ["TopMetal2", 4720.16, 1666.98], ["TopMetal2", 120.16, 1893.78], ["TopMetal2", 320.16, 1893.78], ["TopMetal2", 520.16, 1893.78], ["TopMetal2", 720.16, 1893.78], ["TopMetal2", 920.16, 1893.78], ["TopMetal2", 1120.16, 1893.78], ["TopMetal2", 1320.16, 1893.78], ["TopMetal2", 1520.16, 1893.78], ["TopMetal2", 1720.16, 1893.78], ["TopMetal2", 1920.16, 1893.78], ["TopMetal2", 2120.16, 1893.78], ["TopMetal2", 2320.16, 1893.78], ["TopMetal2", 2520.16, 1893.78], ["TopMetal2", 2720.16, 1893.78], ["TopMetal2", 2920.16, 1893.78], ["TopMetal2", 3120.16, 1893.78], ["TopMetal2", 3320.16, 1893.78], ["TopMetal2", 3520.16, 1893.78], ["TopMetal2", 3720.16, 1893.78], ["TopMetal2", 3920.16, 1893.78], ["TopMetal2", 4120.16, 1893.78], ["TopMetal2", 4320.16, 1893.78], ["TopMetal2", 4520.16, 1893.78], ["TopMetal2", 4720.16, 1893.78], ["TopMetal2", 120.16, 2120.58], ["TopMetal2", 320.16, 2120.58], ["TopMetal2", 520.16, 2120.58], ["TopMetal2", 720.16, 2120.58], ["TopMetal2", 920.16, 2120.58], ["TopMetal2", 1120.16, 2120.58], ["TopMetal2", 1320.16, 2120.58], ["TopMetal2", 1520.16, 2120.58], ["TopMetal2", 1720.16, 2120.58], ["TopMetal2", 1920.16, 2120.58], ["TopMetal2", 2120.16, 2120.58], ["TopMetal2", 2320.16, 2120.58], ["TopMetal2", 2520.16, 2120.58], ["TopMetal2", 2720.16, 2120.58], ["TopMetal2", 2920.16, 2120.58], ["TopMetal2", 3120.16, 2120.58], ["TopMetal2", 3320.16, 2120.58], ["TopMetal2", 3520.16, 2120.58], ["TopMetal2", 3720.16, 2120.58], ["TopMetal2", 3920.16, 2120.58], ["TopMetal2", 4120.16, 2120.58], ["TopMetal2", 4320.16, 2120.58], ["TopMetal2", 4520.16, 2120.58], ["TopMetal2", 4720.16, 2120.58], ["TopMetal2", 120.16, 2347.38], ["TopMetal2", 320.16, 2347.38], ["TopMetal2", 520.16, 2347.38], ["TopMetal2", 720.16, 2347.38], ["TopMetal2", 920.16, 2347.38], ["TopMetal2", 1120.16, 2347.38], ["TopMetal2", 1320.16, 2347.38], ["TopMetal2", 1520.16, 2347.38], ["TopMetal2", 1720.16, 2347.38], ["TopMetal2", 1920.16, 2347.38], ["TopMetal2", 2120.16, 2347.38], ["TopMetal2", 2320.16, 2347.38], ["TopMetal2", 2520.16, 2347.38], ["TopMetal2", 2720.16, 2347.38], ["TopMetal2", 2920.16, 2347.38], ["TopMetal2", 3120.16, 2347.38], ["TopMetal2", 3320.16, 2347.38], ["TopMetal2", 3520.16, 2347.38], ["TopMetal2", 3720.16, 2347.38], ["TopMetal2", 3920.16, 2347.38], ["TopMetal2", 4120.16, 2347.38], ["TopMetal2", 4320.16, 2347.38], ["TopMetal2", 4520.16, 2347.38], ["TopMetal2", 4720.16, 2347.38]]
+sources.VSS = [["TopMetal2", 120.16, 41.58], ["TopMetal2", 320.16, 41.58], ["TopMetal2", 520.16, 41.58], ["TopMetal2", 720.16, 41.58], ["TopMetal2", 920.16, 41.58], ["TopMetal2", 1120.16, 41.58], ["TopMetal2", 1320.16, 41.58], ["TopMetal2", 1520.16, 41.58], ["TopMetal2", 1720.16, 41.58], ["TopMetal2", 1920.16, 41.58], ["TopMetal2", 2120.16, 41.58], ["TopMetal2", 2320.16, 41.58], ["TopMetal2", 2520.16, 41.58], ["TopMetal2", 2720.16, 41.58], ["TopMetal2", 2920.16, 41.58], ["TopMetal2", 3120.16, 41.58], ["TopMetal2", 3320.16, 41.58], ["TopMetal2", 3520.16, 41.58], ["TopMetal2", 3720.16, 41.58], ["TopMetal2", 3920.16, 41.58], ["TopMetal2", 4120.16, 41.58], ["TopMetal2", 4320.16, 41.58], ["TopMetal2", 4520.16, 41.58], ["TopMetal2", 4720.16, 41.58], ["TopMetal2", 120.16, 268.38], ["TopMetal2", 320.16, 268.38], ["TopMetal2", 520.16, 268.38], ["TopMetal2", 720.16, 268.38], ["TopMetal2", 920.16, 268.38], ["TopMetal2", 1120.16, 268.38], ["TopMetal2", 1320.16, 268.38], ["TopMetal2", 1520.16, 268.38], ["TopMetal2", 1720.16, 268.38], ["TopMetal2", 1920.16, 268.38], ["TopMetal2", 2120.16, 268.38], ["TopMetal2", 2320.16, 268.38], ["TopMetal2", 2520.16, 268.38], ["TopMetal2", 2720.16, 268.38], ["TopMetal2", 2920.16, 268.38], ["TopMetal2", 3120.16, 268.38], ["TopMetal2", 3320.16, 268.38], ["TopMetal2", 3520.16, 268.38], ["TopMetal2", 3720.16, 268.38], ["TopMetal2", 3920.16, 268.38], ["TopMetal2", 4120.16, 268.38], ["TopMetal2", 4320.16, 268.38], ["TopMetal2", 4520.16, 268.38], ["TopMetal2", 4720.16, 268.38], ["TopMetal2", 120.16, 495.18], ["TopMetal2", 320.16, 495.18], ["TopMetal2", 520.16, 495.18], ["TopMetal2", 720.16, 495.18], ["TopMetal2", 920.16, 495.18], ["TopMetal2", 1120.16, 495.18], ["TopMetal2", 1320.16, 495.18], ["TopMetal2", 1520.16, 495.18], ["TopMetal2", 1720.16, 495.18], ["TopMetal2", 1920.16, 495.18], ["TopMetal2", 2120.16, 495.18], ["TopMetal2", 2320.16, 495.18], ["TopMetal2", 2520.16, 495.18], ["TopMetal2", 2720.16, 495.18], ["TopMetal2", 2920.16, 495.18], ["TopMetal2", 3120.16, 495.18], ["TopMetal2", 3320.16, 495.18], ["TopMetal2", 3520.16, 495.18], ["TopMetal2", 3720.16, 495.18], ["TopMetal2", 3920.16, 495.18], ["TopMetal2", 4120.16, 495.18], ["TopMetal2", 4320.16, 495.18], ["TopMetal2", 4520.16, 495.18], ["TopMetal2", 4720.16, 495.18], ["TopMetal2", 120.16, 721.98], ["TopMetal2", 320.16, 721.98], ["TopMetal2", 520.16, 721.98], ["TopMetal2", 720.16, 721.98], ["TopMetal2", 920.16, 721.98], ["TopMetal2", 1120.16, 721.98], ["TopMetal2", 1320.16, 721.98], ["TopMetal2", 1520.16, 721.98], ["TopMetal2", 1720.16, 721.98], ["TopMetal2", 1920.16, 721.98], ["TopMetal2", 2120.16, 721.98], ["TopMetal2", 2320.16, 721.98], ["TopMetal2", 2520.16, 721.98], ["TopMetal2", 2720.16, 721.98], ["TopMetal2", 2920.16, 721.98], ["TopMetal2", 3120.16, 721.98], ["TopMetal2", 3320.16, 721.98], ["TopMetal2", 3520.16, 721.98], ["TopMetal2", 3720.16, 721.98], ["TopMetal2", 3920.16, 721.98], ["TopMetal2", 4120.16, 721.98], ["TopMetal2", 4320.16, 721.98], ["TopMetal2", 4520.16, 721.98], ["TopMetal2", 4720.16, 721.98], ["TopMetal2", 120.16, 948.78], ["TopMetal2", 320.16, 948.78], ["TopMetal2", 520.16, 948.78], ["TopMetal2", 720.16, 948.78], ["TopMetal2", 920.16, 948.78], ["TopMetal2", 1120.16, 948.78], ["TopMetal2", 1320.16, 948.78], ["TopMetal2", 1520.16, 948.78], ["TopMetal2", 1720.16, 948.78], ["TopMetal2", 1920.16, 948.78], ["TopMetal2", 2120.16, 948.78], ["TopMetal2", 2320.16, 948.78], ["TopMetal2", 2520.16, 948.78], ["TopMetal2", 2720.16, 948.78], ["TopMetal2", 2920.16, 948.78], ["TopMetal2", 3120.16, 948.78], ["TopMetal2", 3320.16, 948.78], ["TopMetal2", 3520.16, 948.78], ["TopMetal2", 3720.16, 948.78], ["TopMetal2", 3920.16, 948.78], ["TopMetal2", 4120.16, 948.78], ["TopMetal2", 4320.16, 948.78], ["TopMetal2", 4520.16, 948.78], ["TopMetal2", 4720.16, 948.78], ["TopMetal2", 120.16, 1175.58], ["TopMetal2", 320.16, 1175.58], ["TopMetal2", 520.16, 1175.58], ["TopMetal2", 720.16, 1175.58], ["TopMetal2", 920.16, 1175.58], ["TopMetal2", 1120.16, 1175.58], ["TopMetal2", 1320.16, 1175.58], ["TopMetal2", 1520.16, 1175.58], ["TopMetal2", 1720.16, 1175.58], ["TopMetal2", 1920.16, 1175.58], ["TopMetal2", 2120.16, 1175.58], ["TopMetal2", 2320.16, 1175.58], ["TopMetal2", 2520.16, 1175.58], ["TopMetal2", 2720.16, 1175.58], ["TopMetal2", 2920.16, 1175.58], ["TopMetal2", 3120.16, 1175.58], ["TopMetal2", 3320.16, 1175.58], ["TopMetal2", 3520.16, 1175.58], ["TopMetal2", 3720.16, 1175.58], ["TopMetal2", 3920.16, 1175.58], ["TopMetal2", 4120.16, 1175.58], ["TopMetal2", 4320.16, 1175.58], ["TopMetal2", 4520.16, 1175.58], ["TopMetal2", 4720.16, 1175.58], ["TopMetal2", 120.16, 1402.38], ["TopMetal2", 320.16, 1402.38], ["TopMetal2", 520.16, 1402.38], ["TopMetal2", 720.16, 1402.38], ["TopMetal2", 920.16, 1402.38], ["TopMetal2", 1120.16, 1402.38], ["TopMetal2", 1320.16, 1402.38], ["TopMetal2", 1520.16, 1402.38], ["TopMetal2", 1720.16, 1402.38], ["TopMetal2", 1920.16, 1402.38], ["TopMetal2", 2120.16, 1402.38], ["TopMetal2", 2320.16, 1402.38], ["TopMetal2", 2520.16, 1402.38], ["TopMetal2", 2720.16, 1402.38], ["TopMetal2", 2920.16, 1402.38], ["TopMetal2", 3120.16, 1402.38], ["TopMetal2", 3320.16, 1402.38], ["TopMetal2", 3520.16, 1402.38], ["TopMetal2", 3720.16, 1402.38], ["TopMetal2", 3920.16, 1402.38], ["TopMetal2", 4120.16, 1402.38], ["TopMetal2", 4320.16, 1402.38], ["TopMetal2", 4520.16, 1402.38], ["TopMetal2", 4720.16, 1402.38], ["TopMetal2", 120.16, 1629.18], ["TopMetal2", 320.16, 1629.18], ["TopMetal2", 520.16, 1629.18], ["TopMetal2", 720.16, 1629.18], ["TopMetal2", 920.16, 1629.18], ["TopMetal2", 1120.16, 1629.18], ["TopMetal2", 1320.16, 1629.18], ["TopMetal2", 1520.16, 1629.18], ["TopMetal2", 1720.16, 1629.18], ["TopMetal2", 1920.16, 1629.18], ["TopMetal2", 2120.16, 1629.18], ["TopMetal2", 2320.16, 1629.18], ["TopMetal2", 2520.16, 1629.18], ["TopMetal2", 2720.16, 1629.18], ["TopMetal2", 2920.16, 1629.18], ["TopMetal2", 3120.16, 1629.18], ["TopMetal2", 3320.16, 1629.18], ["TopMetal2", 3520.16, 1629.18], ["TopMetal2", 3720.16, 1629.18], ["TopMetal2", 3920.16, 1629.18], ["TopMetal2", 4120.16, 1629.18], ["TopMetal2", 4320.16, 1629.18], ["TopMetal2", 4520.16, 1629.18], ["TopMetal2", 4720.16, 1629.18], ["TopMetal2", 120.16, 1855.98], ["TopMetal2", 320.16, 1855.98], ["TopMetal2", 520.16, 1855.98], ["TopMetal2", 720.16, 1855.98], ["TopMetal2", 920.16, 1855.98], ["TopMetal2", 1120.16, 1855.98], ["TopMetal2", 1320.16, 1855.98], ["TopMetal2", 1520.16, 1855.98], ["TopMetal2", 1720.16, 1855.98], ["TopMetal2", 1920.16, 1855.98], ["TopMetal2", 2120.16, 1855.98], ["TopMetal2", 2320.16, 1855.98], ["TopMetal2", 2520.16, 1855.98], ["TopMetal2", 2720.16, 1855.98], ["TopMetal2", 2920.16, 1855.98], ["TopMetal2", 3120.16, 1855.98], ["TopMetal2", 3320.16, 1855.98], ["TopMetal2", 3520.16, 1855.98], ["TopMetal2", 3720.16, 1855.98], ["TopMetal2", 3920.16, 1855.98], ["TopMetal2", 4120.16, 1855.98], ["TopMetal2", 4320.16, 1855.98], ["TopMetal2", 4520.16, 1855.98], ["TopMetal2", 4720.16, 1855.98], ["TopMetal2", 120.16, 2082.78], ["TopMetal2", 320.16, 2082.78], ["TopMetal2", 520.16, 2082.78], ["TopMetal2", 720.16, 2082.78], ["TopMetal2", 920.16, 2082.78], ["TopMetal2", 1120.16, 2082.78], ["TopMetal2", 1320.16, 2082.78], ["TopMetal2", 1520.16, 2082.78], ["TopMetal2", 1720.16, 2082.78], ["TopMetal2", 1920.16, 2082.78], ["TopMetal2", 2120.16, 2082.78], ["TopMetal2", 2320.16, 2082.78], ["TopMetal2", 2520.16, 2082.78], ["TopMetal2", 2720.16, 2082.78], ["TopMetal2", 2920.16, 2082.78], ["TopMetal2", 3120.16, 2082.78], ["TopMetal2", 3320.16, 2082.78], ["TopMetal2", 3520.16, 2082.78], ["TopMetal2", 3720.16, 2082.78], ["TopMetal2", 3920.16, 2082.78], ["TopMetal2", 4120.16, 2082.78], ["TopMetal2", 4320.16, 2082.78], ["TopMetal2", 4520.16, 2082.78], ["TopMetal2", 4720.16, 2082.78], ["TopMetal2", 120.16, 2309.58], ["TopMetal2", 320.16, 2309.58], ["TopMetal2", 520.16, 2309.58], ["TopMetal2", 720.16, 2309.58], ["TopMetal2", 920.16, 2309.58], ["TopMetal2", 1120.16, 2309.58], ["TopMetal2", 1320.16, 2309.58], ["TopMetal2", 1520.16, 2309.58], ["TopMetal2", 1720.16, 2309.58], ["TopMetal2", 1920.16, 2309.58], ["TopMetal2", 2120.16, 2309.58], ["TopMetal2", 2320.16, 2309.58], ["TopMetal2", 2520.16, 2309.58], ["TopMetal2", 2720.16, 2309.58], ["TopMetal2", 2920.16, 2309.58], ["TopMetal2", 3120.16, 2309.58], ["TopMetal2", 3320.16, 2309.58], ["TopMetal2", 3520.16, 2309.58], ["TopMetal2", 3720.16, 2309.58], ["TopMetal2", 3920.16, 2309.58], ["TopMetal2", 4120.16, 2309.58], ["TopMetal2", 4320.16, 2309.58], ["TopMetal2", 4520.16, 2309.58], ["TopMetal2", 4720.16, 2309.58]]
