@@ -14,19 +14,28 @@ free_scan_enable
 # Layers
 #
 # Metal2 carries most pin escapes, so the global router leaves it the most
-# room; the upper layers are nearly free.
+# room; the upper layers are nearly free. With 0.45 on Metal2 the partition's
+# detailed routing took 41 iterations, with nine tenths of the early
+# violations on Metal2, while Metal4 and Metal5 stayed under 40% at global
+# route.
+#
+# At the top a few overflows stay in the crossbar beside the banks however
+# long the router iterates (21 after 50 iterations in a trial), so there
+# they are left to the detailed router.
 if {$design eq "audio_part"} {
   set top_layer Metal5
+  set congestion {-congestion_iterations 50}
 } else {
   set top_layer TopMetal1
+  set congestion {-congestion_iterations 50 -allow_congestion}
 }
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+global_route {*}$congestion -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing grt_before_repair
 
@@ -34,14 +43,14 @@ report_stage_timing grt_before_repair
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
+global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
+global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $build/reports/grt_congestion_repair_timing.rpt
 
 # Timing repair can leave a long net on a weak driver, so the electrical
 # repair runs again and setup repair once more after it
@@ -50,7 +59,7 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
+global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $build/reports/grt_congestion_repair_final.rpt
 
 # Antennas
 #
@@ -59,14 +68,6 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
-
-# Fill before detailed routing
-#
-# Decap cells break Metal1 spacing (M1.b) next to some cells, so the rows
-# are filled with plain fill cells only.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing grt

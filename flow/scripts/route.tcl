@@ -15,12 +15,22 @@ if {$design eq "audio_part"} {
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set route_args [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
+write_db $build/6_2_route_unrepaired.odb
 
-# Antennas that the final wiring still breaks, three rounds at most
+# Antennas that the final wiring still breaks, three rounds at most. The fill
+# comes out first so the diodes find room.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/route_antennas.txt
+
+# Fill
+#
+# Decap cells break Metal1 spacing (M1.b) next to some cells, so the rows
+# are filled with plain fill cells only.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+check_placement -verbose
 write_db $build/6_2_route.odb
