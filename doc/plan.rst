@@ -318,6 +318,38 @@ top north band                          370.4 um
 
 These figures supersede the estimate above and the first sizes of the top below.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived once more on the frozen RTL, with the corner pockets
+beside ``u_coef`` counted as blocked. Those pockets reach the rest of the
+partition only through the channel, and in the first routed run their cells
+overflowed the global router over the memories, so they take no cells. The
+floorplan script does the sum below and the floorplan check measures the
+result.
+
+======================================= ===========================================
+item                                    value
+======================================= ===========================================
+cell area after the scan swap           918,660 um2, tie cells included
+core width                              1,199.52 - 2 x 4.80 = 1,189.92 um
+memories with halos on three sides      3 x 804.48 x 201.34 = 485,922 um2
+history memories' lower edge            72 rows, 272.16 um above the core edge
+two corner pockets                      2 x 192.72 x 262.16 = 101,046 um2
+core height at 53%                      (918,660 / 0.53 + 586,969) / 1,189.92 = 1,949.95 um
+core height in rows                     516 rows, 1,950.48 um
+partition outline                       1,199.52 x 1,958.04 um, 2.349 mm2
+utilization after placement             52.7% (project check script)
+top die                                 4 x 1,199.52 + 3 x 30.24 + 2 x 20.16 = 4,929.12 um wide
+top die height                          1,958.04 + 370.44 band + 2 x 22.68 = 2,373.84 um
+top die area                            11.70 mm2, ratio 2.08
+======================================= ===========================================
+
+After the clock tree the partition's standard cells take 69.0% of the same
+area. Most of the growth is the tree itself (4,162 sg13g2_buf_16, about
+189,000 um2) and 2,278 hold delay cells, so a smaller clock buffer for the
+leaves is the first thing to try when the partition is next implemented.
+
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
 
