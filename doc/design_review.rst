@@ -2,7 +2,7 @@ Design review
 =============
 
 Rows whose tests have not yet run are marked as such in the status column. Run
-names (S1, P1, T1, B1) refer to the run records.
+names (S1, P1, T1, B1, B2, P2, T2) refer to the run records.
 
 Before design work the plan was checked by working concrete cases through it and
 recomputing its budgets. Rows R1 to R13 are the faults found then, and rows S1
@@ -110,7 +110,8 @@ and "flow run" means the implementation run that measures the figure.
        register leaves, and the rest is repaired at both corners.
      - flow run: routed timing at both corners, with the SRAM clock advance in
        the run record
-     - not yet run (needs the clock tree)
+     - advance 0.97 to 1.00 ns slow and 0.37 to 0.43 ns fast, hold +0.065 ns
+       after repair on the clock-tree database (P2); routed timing not yet run
    * - R10
      - With two commits at one pulse, the first failing and the second good,
        gating only the first write left a 64-period-old sample in the ring and
@@ -131,7 +132,7 @@ and "flow run" means the implementation run that measures the figure.
        ``u_coef`` whose rows hold the capture registers.
      - flow run: floorplan check of the ``u_coef`` output to register distance,
        read path slack
-     - passed (P1)
+     - distance passed (P1, P2); routed read path slack not yet run
    * - R12
      - A partition step of 930 um is not a whole number of 0.48 um tracks, so
        two of the four copies had their pins half a track off the top's tracks.
@@ -140,7 +141,8 @@ and "flow run" means the implementation run that measures the figure.
        the track and row grid.
      - flow run: CI floorplan check of the four origins, top routing without a
        pin-access fault
-     - origins on the grid (T1); top routing not yet run
+     - origins on the grid (T1, T2); top global routing ran (T2), detailed
+       routing not yet run
    * - R13
      - The estimate of 4,800 flip-flops and 430,000 um2 was low. The planned
        registers already passed 5,100, each scan flip-flop needs a tie cell, and

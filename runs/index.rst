@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, hold at the fast
-corner, both with ideal clocks until clock tree synthesis. Areas are die areas.
+corner, both with ideal clocks until clock tree synthesis and propagated clocks after
+it. Global-route figures use the router's parasitics. Areas are die areas.
 A dash means the stage did not produce the figure.
 
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
@@ -13,6 +14,10 @@ S1    b2225e5    both           synthesis             -         -         -     
 P1    b2225e5    audio_part     detailed placement    +0.014    0.000     -0.213     -        -     2.250
 T1    b2225e5    audio_shuffle  global placement      +0.017    0.000     -0.820     -        -     11.281
 B1    c1b27f5    both           RTL bench, mutants    -         -         -          -        -     -
+B2    70232d2    both           RTL bench, mutants    -         -         -          -        -     -
+P2    70232d2    audio_part     clock tree            +0.075    0.000     +0.065     -        -     2.349
+P2    70232d2    audio_part     global route          -0.350    -0.948    +0.007     0        -     2.349
+T2    70232d2    audio_shuffle  clock tree            -1.245    -12.510   +0.064     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -23,3 +28,8 @@ Records:
 * :doc:`t1_top_place`: the top with the partition as a macro from an early
   abstract.
 * :doc:`b1_bench`: the bench, coverage and mutants.
+* :doc:`b2_bench`: posted partition writes and coarser clock gates bring the
+  bench under 40 s.
+* :doc:`p2_part_route`: the partition's first pass from synthesis towards GDS,
+  the corner pockets and the routing stages.
+* :doc:`t2_top_route`: the top's first pass, its scan chains and its clock plan.

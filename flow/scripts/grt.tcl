@@ -14,10 +14,9 @@ free_scan_enable
 # Layers
 #
 # Metal2 carries most pin escapes, so the global router leaves it the most
-# room; the upper layers are nearly free. With 0.45 on Metal2 the partition's
-# detailed routing took 41 iterations, with nine tenths of the early
-# violations on Metal2, while Metal4 and Metal5 stayed under 40% at global
-# route.
+# room; the upper layers are nearly free. Taking 0.60 on Metal2 and 0.45 on
+# Metal3 instead left the antenna repair's incremental routing iterating for
+# over 40 minutes without end, so these stay until the antenna repair moves.
 #
 # At the top a few overflows stay in the crossbar beside the banks however
 # long the router iterates (21 after 50 iterations in a trial), so there
@@ -30,8 +29,8 @@ if {$design eq "audio_part"} {
   set congestion {-congestion_iterations 50 -allow_congestion}
 }
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 pin_access
