@@ -80,11 +80,12 @@ Global routing with repair was still in its antenna repair after 40 minutes:
 with the overflow allowed, each incremental route after a diode iterates again.
 The run was stopped there. A trial with the antenna repair left out of the
 global-route stage (not committed) finished in about 45 minutes, most of it in
-the incremental routes after each repair, which iterate 50 times again with
-the overflow allowed. It ended at WNS -1.909 ns and TNS -3.156 ns (slow, router
-parasitics) and hold +0.044 ns (fast). Next, the antenna repair of the top moves after
-detailed routing, its incremental routes get fewer iterations, and the top's leaf wires next to the banks get their own
-repeaters before timing repair, to bring the register spread down.
+the incremental routes after each repair, which iterate 50 times again with the
+overflow allowed. It ended at WNS -1.909 ns and TNS -3.156 ns (slow, router
+parasitics) and hold +0.044 ns (fast). Next, the antenna repair of the top
+moves after detailed routing, its incremental routes get fewer iterations, and
+the top's leaf wires next to the banks get their own repeaters before timing
+repair, to bring the register spread down.
 
 Not done yet: detailed routing, the ECO stage, final database, GDS and views,
 and the sign-off run at the top.
