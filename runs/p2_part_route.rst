@@ -84,8 +84,7 @@ Routing
 
 Global routing took 607 s with no overflow. On the router's parasitics the
 stage ended at WNS -0.350 ns and TNS -0.948 ns (slow), hold +0.007 ns (fast),
-on three ``u_pending/sample_select`` to ``u_sequencer/hist_wdata`` paths, with
-76 antenna diodes.
+on three ``u_pending/sample_select`` to ``u_sequencer/hist_wdata`` paths.
 
 Detailed routing took 41 iterations and 1 h 50 min to reach no violation. The
 early iterations were mostly on Metal2::
@@ -109,8 +108,8 @@ A second attempt gave Metal2 more room at global routing (adjustments of 0.60
 and 0.45 on Metal2 and Metal3). Global routing converged with no overflow
 (Metal2 73%, Metal4 52%), but the antenna repair's incremental routing then ran
 for over 40 minutes without end and was stopped. The third attempt, with the
-first run's adjustments and the new fill order, reproduced the first global
-route exactly (589 s, no overflow, WNS -0.350 ns, 193 diodes) and stood at 145
+first run's adjustments and the new fill order, reproduced the timing of the first
+global route exactly (589 s, no overflow, WNS -0.350 ns, 193 antenna diodes) and stood at 145
 detailed-routing violations after 18 iterations when this record was written.
 
 Not done yet: the ECO stage, the final database, GDS, the hand-off views and
