@@ -108,9 +108,10 @@ A second attempt gave Metal2 more room at global routing (adjustments of 0.60
 and 0.45 on Metal2 and Metal3). Global routing converged with no overflow
 (Metal2 73%, Metal4 52%), but the antenna repair's incremental routing then ran
 for over 40 minutes without end and was stopped. The third attempt, with the
-first run's adjustments and the new fill order, reproduced the timing of the first
-global route exactly (589 s, no overflow, WNS -0.350 ns, 193 antenna diodes) and stood at 145
-detailed-routing violations after 18 iterations when this record was written.
+first run's adjustments and the new fill order, reproduced the timing of the
+first global route exactly (589 s, no overflow, WNS -0.350 ns, 193 antenna
+diodes) and stood at 145 detailed-routing violations after 18 iterations when
+this record was written.
 
 Not done yet: the ECO stage, the final database, GDS, the hand-off views and
 the sign-off run. The read path slack of R11 and the routed hold of R9 wait for
