@@ -18,11 +18,14 @@ RTL_PART := $(sort $(wildcard rtl/part/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null; yosys -V 2>/dev/null)
 
-.PHONY: all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
+.PHONY: impl-part all synth-part floorplan-part pdn-part place-part check-part early-part ci-flow \
         cts-part grt-part route-part eco-part final-part gds-part views-part \
         abstract-part synth-top floorplan-top place-top check-top clean-part clean-top FORCE \
-        cts-top grt-top route-top eco-top final-top gds-top views-top handoff signoff
+        cts-top grt-top route-top eco-top final-top gds-top views-top handoff signoff top-abstract-same
 all: place-part
+
+# A target whose recipe fails is removed, so the next make runs it again
+.DELETE_ON_ERROR:
 
 # Content stamps
 #
@@ -31,7 +34,7 @@ all: place-part
 # when the content of its inputs changes and never for a date alone.
 define stamp
 @mkdir -p $(dir $@) $(dir $@)logs
-@{ echo "$(TOOLS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+@{ echo "$(TOOLS)"; cat $(filter-out FORCE top-abstract-same,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -100,19 +103,41 @@ ci-flow: check-part early-part
 
 # Views of the partition for the top, one session a corner
 #
-# PART_VIEWS = early takes them from the placed partition with a trial
-# clock tree, so CI can start the top without routing; final takes them
-# from the routed partition and its parasitics.
+# The top is placed, clocked and routed against implementation views in
+# $(PART)/impl: from the partition after its clock tree, or with
+# PART_VIEWS = early from the placed partition with a trial tree, so CI can
+# start the top without routing. The top's ECO, its hand-off and sign-off
+# read the views of the routed partition in $(PART), which with
+# PART_VIEWS = early are copies of the implementation views.
 PART_VIEWS ?= final
+IMPL := $(PART)/impl
+IMPL_FILES := $(IMPL)/audio_part.lef $(IMPL)/audio_part_slow.lib $(IMPL)/audio_part_fast.lib \
+              $(IMPL)/audio_part_typ.lib $(IMPL)/reports/final_clock_mean.txt
 PART_VIEW_FILES := $(PART)/audio_part.lef $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib $(PART)/audio_part_typ.lib
 
 ifeq ($(PART_VIEWS),early)
-$(PART_VIEW_FILES) &: $(PART)/4_place.odb $(SCRIPTS)/abstract.tcl
-	$(call run,abstract-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_slow.log)
-	$(call run,abstract-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_fast.log)
-	$(call run,abstract-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/abstract_typ.log)
+IMPL_SOURCE := place
+IMPL_ODB := $(PART)/4_place.odb
 else
-$(PART_VIEW_FILES) &: $(PART)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_part.func.sdc
+IMPL_SOURCE := cts
+IMPL_ODB := $(PART)/5_cts.odb
+endif
+
+IMPL_ENV = $(PART_ENV) VIEW_DIR=$(IMPL) VIEW_SOURCE=$(IMPL_SOURCE)
+$(IMPL_FILES) &: $(IMPL_ODB) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/lef_outline.tcl $(SCRIPTS)/clock.tcl constraints/audio_part.func.sdc
+	$(call run,impl-views slow,$(IMPL_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/impl_slow.log)
+	$(call run,impl-views fast,$(IMPL_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/impl_fast.log)
+	$(call run,impl-views typ,$(IMPL_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl,$(PART)/logs/impl_typ.log)
+	@mkdir -p $(IMPL)/reports
+	@cat $(IMPL)/clock_mean_slow.txt $(IMPL)/clock_mean_fast.txt > $(IMPL)/reports/final_clock_mean.txt
+
+impl-part: $(IMPL_FILES)
+
+ifeq ($(PART_VIEWS),early)
+$(PART_VIEW_FILES) &: $(IMPL_FILES)
+	cp $(IMPL)/audio_part.lef $(IMPL)/audio_part_slow.lib $(IMPL)/audio_part_fast.lib $(IMPL)/audio_part_typ.lib $(PART)/
+else
+$(PART_VIEW_FILES) &: $(PART)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_outline.tcl constraints/audio_part.func.sdc
 	$(call run,views-part slow,$(PART_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_slow.log)
 	$(call run,views-part fast,$(PART_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_fast.log)
 	$(call run,views-part typ,$(PART_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(PART)/logs/views_typ.log)
@@ -123,13 +148,17 @@ abstract-part: $(PART_VIEW_FILES)
 
 # Clock tree, routing and final database of a level
 #
-# $(1) level folder, $(2) environment, $(3) name used in the log lines
+# $(1) level folder, $(2) environment up to detailed routing, $(3) name used
+# in the log lines, $(4) LEF and $(5) GDS of the macros, $(6) environment of
+# the ECO and final stages, $(7) a script of the level's own run on the
+# clock-tree database before global routing, $(8) the clock-tree script
 define back_end
-$(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/cts.tcl constraints/$(notdir $(1)).func.sdc FORCE
+$(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/$(8).tcl constraints/$(notdir $(1)).func.sdc FORCE
 	$$(stamp)
 
 $(1)/5_cts.odb: $(1)/5_cts.inputs
-	$$(call run,cts-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/cts.tcl,$(1)/logs/5_cts.log)
+	$$(call run,cts-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/$(8).tcl,$(1)/logs/5_cts.log)
+	$$(if $(7),$$(call run,$(7)-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/$(7).tcl,$(1)/logs/5_$(7).log))
 
 $(1)/6_1_grt.inputs: $(1)/5_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/grt.tcl FORCE
 	$$(stamp)
@@ -147,14 +176,14 @@ $(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/extract.
 	$$(stamp)
 
 $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
-	$$(call run,extract-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract.log)
-	$$(call run,eco-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl,$(1)/logs/6_3_eco.log)
+	$$(call run,extract-$(3),$(6) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract.log)
+	$$(call run,eco-$(3),$(6) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl,$(1)/logs/6_3_eco.log)
 
 $(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)
 
 $(1)/6_final.odb: $(1)/6_final.inputs
-	$$(call run,final-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/final.tcl,$(1)/logs/6_final.log)
+	$$(call run,final-$(3),$(6) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/final.tcl,$(1)/logs/6_final.log)
 
 $(1)/klayout.lyt: $(1)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -172,7 +201,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds))
+$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds,$(PART_ENV),,cts))
 
 cts-part: $(PART)/5_cts.odb
 grt-part: $(PART)/6_1_grt.odb
@@ -186,24 +215,29 @@ views-part: $(PART_VIEW_FILES) $(PART)/6_final.gds
 clean-part:
 	rm -rf $(PART)
 
-TOP_ENV = SRAMS=$(SRAM_2P) BUILD_DIR=$(TOP) BLOCK_DIR=$(PART) DESIGN_NAME=audio_shuffle NUM_CORES=$(NUM_CORES)
+# The top is built against the partition's implementation views up to
+# detailed routing, and repaired, finished and viewed against the routed
+# partition's views
+TOP_ENV = SRAMS=$(SRAM_2P) BUILD_DIR=$(TOP) BLOCK_DIR=$(IMPL) DESIGN_NAME=audio_shuffle NUM_CORES=$(NUM_CORES)
+TOP_LATE_ENV = SRAMS=$(SRAM_2P) BUILD_DIR=$(TOP) BLOCK_DIR=$(PART) DESIGN_NAME=audio_shuffle NUM_CORES=$(NUM_CORES)
 TOP_ORFS = $(TOP)/orfs/results/ihp-sg13g2/audio_shuffle/base/1_2_yosys.v
 
-# Top synthesis (ORFS), the partition a macro from its early views
+# Top synthesis (ORFS), the partition a macro from its implementation views
 $(TOP)/1_synth.inputs: $(RTL_COMMON) $(RTL_TOP) flow/audio_shuffle/config.mk constraints/audio_shuffle.func.sdc \
-                       $(PART)/audio_part_slow.lib FORCE
+                       $(IMPL)/audio_part_slow.lib FORCE
 	$(stamp)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	@rm -rf $(TOP)/orfs
 	$(call run,synth-top,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/audio_shuffle/config.mk \
-	  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(NUM_CORES) $(CURDIR)/$(TOP_ORFS),$(TOP)/logs/1_synth.log)
+	  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(TOP)/orfs BLOCK_DIR=$(CURDIR)/$(IMPL) NUM_CORES=$(NUM_CORES) \
+	  $(CURDIR)/$(TOP_ORFS),$(TOP)/logs/1_synth.log)
 	@cp $(TOP_ORFS) $@
 
 synth-top: $(TOP)/1_synth.v
 
 # Top floorplan: partitions, banks, pins, scan swap, power grid
-$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(PART)/audio_part.lef $(SCRIPTS)/setup.tcl $(SCRIPTS)/top_floorplan.tcl \
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(IMPL)/audio_part.lef $(SCRIPTS)/setup.tcl $(SCRIPTS)/top_floorplan.tcl \
                            $(SCRIPTS)/scan.tcl constraints/audio_shuffle.func.sdc FORCE
 	$(stamp)
 
@@ -213,7 +247,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 floorplan-top: $(TOP)/2_floorplan.odb
 
 # Top global placement
-$(TOP)/4_place.inputs: $(TOP)/2_floorplan.odb $(PART)/audio_part_slow.lib $(PART)/audio_part_fast.lib \
+$(TOP)/4_place.inputs: $(TOP)/2_floorplan.odb $(IMPL)/audio_part_slow.lib $(IMPL)/audio_part_fast.lib \
                        $(SCRIPTS)/setup.tcl $(SCRIPTS)/top_place.tcl $(SCRIPTS)/scan.tcl constraints/audio_shuffle.func.sdc FORCE
 	$(stamp)
 
@@ -222,9 +256,19 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 
 place-top: $(TOP)/4_place.odb
 
-$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds))
+$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds,$(TOP_LATE_ENV),edge_diodes,top_cts))
 
-$(TOP)/5_cts.odb: $(PART)/6_final.odb
+# The top's tree has a trunk of its own (top_tree.tcl) and lines the
+# partitions up by their mean register arrival; its
+# ECO repairs against the routed partition's views, whose abstract must be
+# the one the top was routed with
+$(TOP)/5_cts.inputs: $(IMPL)/reports/final_clock_mean.txt $(SCRIPTS)/top_tree.tcl $(SCRIPTS)/edge_diodes.tcl
+$(TOP)/6_3_eco.inputs: $(PART_VIEW_FILES) top-abstract-same
+top-abstract-same: $(IMPL)/audio_part.lef $(PART)/audio_part.lef
+	@if diff -q <(grep -v '^ *#' $(IMPL)/audio_part.lef) <(grep -v '^ *#' $(PART)/audio_part.lef) >/dev/null; then \
+	  echo "abstract of audio_part unchanged since the top was routed"; \
+	else echo "abstract of audio_part differs from the one the top was routed with"; \
+	  diff <(grep -v '^ *#' $(IMPL)/audio_part.lef) <(grep -v '^ *#' $(PART)/audio_part.lef) | head -20; exit 1; fi
 $(TOP)/6_final.gds: $(PART)/6_final.gds
 
 cts-top: $(TOP)/5_cts.odb
@@ -237,9 +281,9 @@ gds-top: $(TOP)/6_final.gds
 # Hand-off views of the top, one session a corner
 TOP_VIEW_FILES := $(TOP)/audio_shuffle.lef $(TOP)/audio_shuffle_slow.lib $(TOP)/audio_shuffle_fast.lib $(TOP)/audio_shuffle_typ.lib
 $(TOP_VIEW_FILES) &: $(TOP)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_shuffle.func.sdc
-	$(call run,views-top slow,$(TOP_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_slow.log)
-	$(call run,views-top fast,$(TOP_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_fast.log)
-	$(call run,views-top typ,$(TOP_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_typ.log)
+	$(call run,views-top slow,$(TOP_LATE_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_slow.log)
+	$(call run,views-top fast,$(TOP_LATE_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_fast.log)
+	$(call run,views-top typ,$(TOP_LATE_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(TOP)/logs/views_typ.log)
 
 views-top: $(TOP_VIEW_FILES) $(TOP)/6_final.gds
 

@@ -9,10 +9,10 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/anc_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/audio_shuffle.func.sdc
 
-# Sample bank SRAM from the PDK, and the partition's early views
+# Sample bank SRAM from the PDK, and the partition's implementation views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
-BLOCK_DIR = $(PROJECT_ROOT)/build/audio_part
+BLOCK_DIR ?= $(PROJECT_ROOT)/build/audio_part/impl
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(BLOCK_DIR)/audio_part.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(BLOCK_DIR)/audio_part_slow.lib

@@ -1,6 +1,7 @@
 # Timing and electrical repair on the routed database of either level
 
 source flow/scripts/setup.tcl
+source flow/scripts/clock.tcl
 read_db $build/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -33,6 +34,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -allow_setup_violations
+report_stage_timing eco_repaired
 
 # Only new and resized cells move while the rest stays locked
 set changed {}

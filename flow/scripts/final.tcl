@@ -1,6 +1,7 @@
 # Final database of either level: netlist, DEF, parasitics and timing reports
 
 source flow/scripts/setup.tcl
+source flow/scripts/clock.tcl
 read_db $build/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -22,7 +23,6 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
 report_stage_timing final
-source flow/scripts/clock.tcl
 set means [open $build/reports/final_clock_mean.txt w]
 foreach corner $corners {
   puts $means [format "%s %.3f" $corner [mean_register_arrival $corner]]

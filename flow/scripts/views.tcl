@@ -1,6 +1,7 @@
 # Hand-off timing view of one corner, and the abstract LEF with the slow one
 
 source flow/scripts/setup.tcl
+source flow/scripts/lef_outline.tcl
 read_db $build/6_final.odb
 
 # The clock port's driving cell would be counted into every arc of the
@@ -19,4 +20,5 @@ report_clock_latency -include_internal_latency > $build/reports/view_clock_$corn
 write_timing_model -library_name ${design}_$corners $build/${design}_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  obstruct_outline $build/$design.lef
 }

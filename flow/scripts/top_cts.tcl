@@ -1,0 +1,84 @@
+# Clock tree of the top: own trunk and local trees (top_tree.tcl), SRAM and
+# partition clock alignment, timing repair. The steps after the register
+# tree are those of cts.tcl, which builds the partition's tree.
+
+source flow/scripts/setup.tcl
+source flow/scripts/clock.tcl
+read_db $build/4_place.odb
+read_sdc constraints/$design.func.sdc
+design_rules
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# SRAM clock pins off the tree
+#
+# The tree builder balances the SRAMs with the registers. They are taken off
+# first and hung back on the built tree, 0.9 ns (slow corner) ahead of the
+# mean register, for the SRAM input hold derived in the plan.
+set sram_clocks [detach_sram_clocks $sram_patterns]
+
+# Register tree
+#
+# Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold 8 sinks at most.
+source flow/scripts/top_tree.tcl
+estimate_parasitics -placement
+set top_taps [build_top_register_tree]
+set_propagated_clock [all_clocks]
+balance_top_regions $top_taps
+balance_top_leaves
+set_propagated_clock [all_clocks]
+detailed_placement
+write_db $build/5_1_tree.odb
+estimate_parasitics -placement
+
+# SRAM clock advance
+set memories {}
+set partitions {}
+foreach pair $sram_clocks {
+  if {[string match u_part* [[[lindex $pair 0] getInst] getName]]} {
+    lappend partitions $pair
+  } else {
+    lappend memories $pair
+  }
+}
+hang_sram_clocks $memories 0.95
+
+# Partition clocks, against the partition's own mean register latency
+if {[llength $partitions]} {
+  set means [open $::env(BLOCK_DIR)/reports/final_clock_mean.txt]
+  set latency [dict get [read $means] slow]
+  close $means
+  align_partition_clocks $partitions $latency
+}
+detailed_placement
+
+# Timing repair against the built tree
+#
+# The SDC is read again so the port delays count from the tree's mean
+# arrival. The scan enable is left free, so the shift paths into every scan
+# input get hold repair with the functional ones.
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+design_rules
+set_propagated_clock [all_clocks]
+free_scan_enable
+place_macro_ties
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_stage_timing cts
+report_sram_advance $sram_clocks $build/reports/cts_sram_advance.txt
+report_clock_skew > $build/reports/cts_skew.txt
+report_cells_by_unit $build/reports/cts_cells.txt
+
+write_db $build/5_cts.odb
