@@ -526,7 +526,39 @@ in series until it arrives the partition's mean latency ahead of the top's mean
 register. The top's registers then see their clock about 5 ns after the port
 at the slow corner, and each partition's about as late. The banks are hung
 0.95 ns ahead like the partition memories. The partition latency comes from
-the routed partition's own report, so the top's tree follows the partition.
+the partition's implementation views (below), so the top's tree follows the
+partition's.
+
+The top's registers lie in a strip about 4.9 mm wide and 0.35 mm high along
+the north edge. Over that strip the tree builder's H-tree left level buffers
+near the middle driving leaf buffers up to 2.6 mm away; the east end's
+registers arrived about 1.3 ns after the west end's, and the top missed setup
+by 2.30 ns after its tree, on formatter paths where hold repair at that skew
+had added delay cells. The top therefore builds its register tree itself
+(``flow/scripts/top_tree.tcl``): the strip is cut into 16 equal regions along
+x, a binary trunk with branches of equal length and the same number of
+repeaters on every branch of a level (one every 350 um at most) feeds one tap
+buffer a region, and the tree builder builds the local trees below the taps
+and below every clock gate. A clock gate that the builder clones on the way
+gets a plain tree of its own, since a second run of the builder in one
+session stops in its characterization. Delay stages then go ahead of early
+taps and ahead of early leaf drivers, up to the 90th percentile of the leaf
+drivers' mean arrivals. With the builder's tree the registers arrived 2.98 to
+4.30 ns after the port (5% to 95%: 3.02 to 3.98 ns) on the trial placement of
+run T2; with the trunk, 3.12 to 4.26 ns (5% to 95%: 3.15 to 3.69 ns) on run
+T3's placement, both before the root delay, at the slow corner on placement
+parasitics. On run T3's placement the slack after the tree's repair went from
+-2.30 ns with the builder's tree to +0.03 ns with the trunk. The late tail is
+one formatter's channel registers behind a clock gate whose registers lie far
+apart.
+
+The top is placed, clocked and routed against implementation views of the
+partition, written one corner a session from the partition's clock-tree
+database (``build/audio_part/impl``), so that the top can start before the
+partition is routed. Its ECO and final stages, its hand-off and sign-off read
+the routed partition's views. Both abstracts obstruct the whole outline on
+every layer the partition uses, so the top's wiring stays valid, and the
+Makefile stops the top's ECO if the two abstracts differ.
 
 Wires and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

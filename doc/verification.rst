@@ -494,6 +494,13 @@ target                     broken input                                         
 The top's scan shift and clock figures use the same scripts as the partition's
 and have no broken-input target of their own.
 
+The Makefile's ``top-abstract-same`` stops the top's ECO when the routed
+partition's abstract differs from the implementation abstract the top was
+routed with. Run by hand against an abstract written before the obstructions
+spanned the outline (obstructions over the occupied area only), it reported the
+first differing line (``RECT 0 0 1199.52 1958.04`` against
+``RECT 4.8 3.15 1199.669 1958.04``) and failed; it has no broken-input target.
+
 Results of the checks
 ~~~~~~~~~~~~~~~~~~~~~
 
