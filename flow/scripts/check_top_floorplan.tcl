@@ -106,6 +106,27 @@ foreach pin [lsort -integer -index 0 $north] {
     lappend order $group
   }
 }
+# West and east pins beside the logic band, above the partitions, so that
+# their port buffers can stand next to them
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[string match u_part* [$inst getName]]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set below {}
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND} || ([$box xMin] != [$die xMin] && [$box xMax] != [$die xMax])} {
+    continue
+  }
+  if {[$box yMin] < $band_bottom} {
+    lappend below [$bterm getName]
+  }
+}
+result "side pins by the band" [expr {![llength $below]}] \
+  "[llength $below] west or east pins below the band's edge at [expr {$band_bottom / double($dbu)}] um [lrange $below 0 3]"
+
 set want {rx0 tx0 rx1 tx1 rx2 tx2 rx3 tx3 clk rx4 tx4 rx5 tx5 rx6 tx6 rx7 tx7}
 result "pin sides" [expr {![llength $misplaced]}] "[llength $misplaced] misplaced [lrange $misplaced 0 3]"
 result "north order" [expr {$order eq $want}] "west to east: $order"

@@ -107,8 +107,8 @@ cut_rows -halo_width_x $channel -halo_width_y $halo
 # Pins
 #
 # North: the streams in the switch matrix order, rx0 tx0 rx1 ... tx7, with
-# clk in the middle. West: control, status, reset and scan. East: house
-# strobes, high on the edge next to house_sync.
+# clk in the middle. West: control, status, reset and scan, beside the band.
+# East: house strobes, high on the edge next to house_sync.
 proc ordered_ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -157,7 +157,10 @@ if {[llength $north] + [llength $west] + [llength $east] != [llength [get_ports 
   error "pin lists miss ports"
 }
 spread_pins $north Metal4 north 100.32 [expr {$die_width - 100.32}] $site_width
-spread_pins $west Metal3 west [expr {$die_height - 60.06}] 120.12 0.42
+# The west pins stay beside the band, 20 um clear of the partitions, so that
+# their port buffers stand next to them; lower down the buffers found no
+# row nearer than the band and left up to 3.8 mm of unbuffered port wire
+spread_pins $west Metal3 west [expr {$die_height - 60.06}] [expr {$margin_y + $part_height + 20.0}] 0.42
 spread_pins $east Metal3 east [expr {$die_height - 60.06}] [expr {$die_height - 85.26}] 0.42
 
 # Tie cells and port buffers
