@@ -151,7 +151,8 @@ abstract-part: $(PART_VIEW_FILES)
 # $(1) level folder, $(2) environment up to detailed routing, $(3) name used
 # in the log lines, $(4) LEF and $(5) GDS of the macros, $(6) environment of
 # the ECO and final stages, $(7) a script of the level's own run on the
-# clock-tree database before global routing, $(8) the clock-tree script
+# clock-tree database before global routing, $(8) the clock-tree script and
+# $(9) the global-routing script
 define back_end
 $(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/$(8).tcl constraints/$(notdir $(1)).func.sdc FORCE
 	$$(stamp)
@@ -160,11 +161,11 @@ $(1)/5_cts.odb: $(1)/5_cts.inputs
 	$$(call run,cts-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/$(8).tcl,$(1)/logs/5_cts.log)
 	$$(if $(7),$$(call run,$(7)-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/$(7).tcl,$(1)/logs/5_$(7).log))
 
-$(1)/6_1_grt.inputs: $(1)/5_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/grt.tcl FORCE
+$(1)/6_1_grt.inputs: $(1)/5_cts.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/$(9).tcl FORCE
 	$$(stamp)
 
 $(1)/6_1_grt.odb: $(1)/6_1_grt.inputs
-	$$(call run,grt-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/grt.tcl,$(1)/logs/6_1_grt.log)
+	$$(call run,grt-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/$(9).tcl,$(1)/logs/6_1_grt.log)
 
 $(1)/6_2_route.inputs: $(1)/6_1_grt.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl FORCE
 	$$(stamp)
@@ -201,7 +202,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds,$(PART_ENV),,cts))
+$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds,$(PART_ENV),,cts,grt))
 
 cts-part: $(PART)/5_cts.odb
 grt-part: $(PART)/6_1_grt.odb
@@ -256,7 +257,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 
 place-top: $(TOP)/4_place.odb
 
-$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds,$(TOP_LATE_ENV),edge_diodes,top_cts))
+$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds,$(TOP_LATE_ENV),edge_diodes,top_cts,top_grt))
 
 # The top's tree has a trunk of its own (top_tree.tcl) and lines the
 # partitions up by their mean register arrival; its

@@ -210,11 +210,14 @@ proc plain_tree {net} {
   puts "clock: plain tree of $level levels on [$net getName]"
 }
 
+# The local trees take no non-default rule: with one per tree root, the
+# crossbar's gated trees held the global router for over 150 extra
+# iterations while it took the rules off one net at a time
 proc local_trees {names} {
   estimate_parasitics -placement
   clock_tree_synthesis -clk_nets $names -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -repair_clock_nets
+    -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 }
 
 # A delay stage in front of a clock cell's input pin, beside it
