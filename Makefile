@@ -192,13 +192,18 @@ $(1)/klayout.lyt: $(1)/6_final.odb
 	  --reference-dir $(CURDIR)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map > $(1)/logs/klayout_tech.log
 
 $(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt
-	$$(call run,gds-$(3),klayout -zz -rd design_name=$(notdir $(1)) -rd in_def=$(1)/6_final.def \
+	$$(call run,gds-$(3),GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(notdir $(1)) -rd in_def=$(1)/6_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(5)" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(1)/logs/6_gds.log)
 endef
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The SRAM LEFs also describe the memories' internal bit-cell tiles, which no
+# design places and their GDS does not hold as cells of their own; the
+# platform lets the GDS writer leave exactly these empty
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

@@ -51,3 +51,9 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# The bank word holds 26 bits in a 32-bit sample bank
+[[allow]]
+what = "constant_output"
+names = ["bank_wdata[26]", "bank_wdata[27]", "bank_wdata[28]", "bank_wdata[29]", "bank_wdata[30]", "bank_wdata[31]"]
+reason = "the bank word is {6'b0, err, v, y} (interface specification, section Filter): bits 31 to 26 are written as 0 by design"

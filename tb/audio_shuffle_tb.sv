@@ -748,6 +748,12 @@ module audio_shuffle_tb;
         return;
       end
 
+    // Control and output streams are judged only once the first reset has
+    // acted: a netlist started from random register values can show valid
+    // words and ready before that
+    if (reset_count == 0 || (reset_count == 1 && cycle < reset_start + RESET_REACH))
+      return;
+
     // Control stream
     if (control_queue.size() > 0) begin
       if (ctl_ready) begin
