@@ -111,7 +111,11 @@ and "flow run" means the implementation run that measures the figure.
      - flow run: routed timing at both corners, with the SRAM clock advance in
        the run record
      - advance 0.97 to 1.00 ns slow and 0.37 to 0.43 ns fast, hold +0.065 ns
-       after repair on the clock-tree database (P2); routed timing not yet run
+       after repair on the clock-tree database (P2); routed (P3): advance
+       1.082 ns slow and 0.517 ns fast, worst hold into the memories' address,
+       data and mask pins +0.090 ns fast and +0.190 ns slow
+       (``flow/scripts/report_sram_paths.tcl``, flow extraction); sign-off's
+       hold at both corners passed in P3
    * - R10
      - With two commits at one pulse, the first failing and the second good,
        gating only the first write left a 64-period-old sample in the ring and
@@ -132,7 +136,9 @@ and "flow run" means the implementation run that measures the figure.
        ``u_coef`` whose rows hold the capture registers.
      - flow run: floorplan check of the ``u_coef`` output to register distance,
        read path slack
-     - distance passed (P1, P2); routed read path slack not yet run
+     - distance passed (P1, P2); routed read path slack (P3, slow corner,
+       flow extraction): ``u_coef`` +2.090 ns, ``u_hist0`` +2.052 ns,
+       ``u_hist1`` +2.041 ns
    * - R12
      - A partition step of 930 um is not a whole number of 0.48 um tracks, so
        two of the four copies had their pins half a track off the top's tracks.
@@ -141,8 +147,9 @@ and "flow run" means the implementation run that measures the figure.
        the track and row grid.
      - flow run: CI floorplan check of the four origins, top routing without a
        pin-access fault
-     - origins on the grid (T1, T2); top global routing ran (T2), detailed
-       routing not yet run
+     - origins on the grid (T1, T2, T3); the top's detailed routing reached no
+       violation with no pin-access fault at the partitions' pins (T3), and
+       sign-off's routing check passed on it
    * - R13
      - The estimate of 4,800 flip-flops and 430,000 um2 was low. The planned
        registers already passed 5,100, each scan flip-flop needs a tie cell, and
