@@ -545,11 +545,13 @@ session stops in its characterization. Delay stages then go ahead of early
 taps and ahead of early leaf drivers, up to the 90th percentile of the leaf
 drivers' mean arrivals. With the builder's tree the registers arrived 2.98 to
 4.30 ns after the port (5% to 95%: 3.02 to 3.98 ns) on the trial placement of
-run T2; with the trunk, 3.12 to 4.26 ns (5% to 95%: 3.15 to 3.69 ns) on run
-T3's placement, both before the root delay, at the slow corner on placement
-parasitics. On run T3's placement the slack after the tree's repair went from
--2.30 ns with the builder's tree to +0.03 ns with the trunk. The late tail is
-one formatter's channel registers behind a clock gate whose registers lie far
+run T2; with the trunk, 3.30 to 4.37 ns (5% to 95%: 3.33 to 3.97 ns, half of
+them within 3.36 to 3.43 ns) on run T3, both before the root delay, at the
+slow corner on placement parasitics (``flow/scripts/report_register_arrivals.tcl``).
+On the placement of T3's first attempt the slack after the tree's repair
+went from -2.30 ns with the builder's tree to +0.03 ns with the trunk; the
+recorded run ended its tree stage at +0.059 ns. The late tail is the
+formatters' channel registers behind clock gates whose registers lie far
 apart.
 
 The top is placed, clocked and routed against implementation views of the

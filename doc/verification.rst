@@ -515,11 +515,20 @@ scan shift          audio_shuffle  ``4_place``            FAIL, all 20 chains sh
 four-state reset    audio_part     RTL                    PASS, ready 513 cycles after reset, no unknown value   -
 four-state reset    audio_shuffle  RTL                    PASS, ready 516 cycles after reset, no unknown value   -
 utilization, clocks audio_part     ``5_cts``              utilization 69.0%, register skew 0.594 ns at slow      -
+scan shift          audio_part     ``6_final`` (P3)       PASS, 9,200 of 9,200 flip-flops on four chains of      234 s
+                                                          2,300
+utilization, clocks audio_part     ``6_final`` (P3)       utilization 69.3%, register skew 0.708 ns slow and      -
+                                                          0.386 ns fast, SRAM advance 1.082 ns slow, 0.517 fast
+scan shift          audio_shuffle  ``6_final`` (T3)       PASS, 20 chains, 41,918 of 41,918 flip-flops of both   2042 s
+                                                          levels on a chain
+flat timing         both           ``6_final`` (T3)       FAIL, setup WNS -2.498 ns func slow (inside the        565 s
+                                                          partitions), hold WNS -0.061 ns func fast from
+                                                          partition outputs into top registers
+utilization, clocks audio_shuffle  ``6_final`` (T3)       band utilization 58.0%, register skew 1.248 ns slow,   -
+                                                          0.598 ns fast, bank advance 0.988 ns slow
 =================== ============== ====================== ====================================================== =====
 
 The 62 flip-flops off the top's chains, of 5,118 in the top, had been sized up
 to ``sg13g2_sdfrbpq_2`` by synthesis, and the stitcher then took only the ``_1``
-size. It now stitches every size of the scan flop, and the top has not been
-checked again since. The partition's utilization after clock tree
-synthesis includes the clock buffers. Flat timing has not yet been run with
-routed parasitics.
+size. It now stitches every size of the scan flop (run T3). The partition's
+utilization after clock tree synthesis includes the clock buffers.

@@ -18,6 +18,13 @@ B2    70232d2    both           RTL bench, mutants    -         -         -     
 P2    70232d2    audio_part     clock tree            +0.075    0.000     +0.065     -        -     2.349
 P2    70232d2    audio_part     global route          -0.350    -0.948    +0.007     0        -     2.349
 T2    70232d2    audio_shuffle  clock tree            -1.245    -12.510   +0.064     -        -     11.701
+P3    70232d2    audio_part     global route          -0.350    -0.948    +0.007     0        -     2.349
+P3    70232d2    audio_part     final (flow RC)       -2.390    -36.711   +0.036     -        -     2.349
+P3    70232d2    audio_part     sign-off              -3.243    -73.97    +0.035     -        0     2.349
+T3    70232d2    audio_shuffle  clock tree            +0.059    0.000     +0.060     -        -     11.701
+T3    70232d2    audio_shuffle  global route          +0.005    0.000     +0.053     240      -     11.701
+T3    70232d2    audio_shuffle  final (flow RC)       -0.432    -0.697    +0.039     -        -     11.701
+T3    70232d2    audio_shuffle  sign-off              -0.923    -13.73    +0.027     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -33,3 +40,7 @@ Records:
 * :doc:`p2_part_route`: the partition's first pass from synthesis towards GDS,
   the corner pockets and the routing stages.
 * :doc:`t2_top_route`: the top's first pass, its scan chains and its clock plan.
+* :doc:`p3_part_signoff`: the partition routed, its ECO, GDS, views and the
+  first full sign-off run.
+* :doc:`t3_top_signoff`: the top's own clock trunk, routing, GDS, views and
+  the first full sign-off run.

@@ -23,32 +23,33 @@ outline is 1,199.52 x 1,958.04 um (2.349 mm2) and the die 4,929.12 x
 2,373.84 um (11.70 mm2, 2.08:1), derived from the 53% starting utilization in
 the design plan.
 
-The bench passes all nine runs in 29 to 38 s under the sign-off tool, within
-its 40 s budget. Both levels have their clock trees, and both have been globally routed
-(the top's stage was stopped in its antenna repair). The partition's first detailed route reached no violation, and
-the stage then failed on antenna diodes that found no room between the fill
-cells, so no routed database, GDS or full sign-off run exists yet at either
-level. The design is **not signed off**. Every open item is listed in
-`signoff/pending`.
+Both levels have been taken through the first full pass: routed database,
+GDS, hand-off views and a full run of the sign-off command (runs P3 and T3).
+Neither level is signed off: `audio_part` ended SIGNOFF FAIL, every failure on an open item or on a
+pending row that the run itself retired, and the top's full run was still in its DRC when this was
+written (its other checks had finished, none failing outside the open items). Every open item stands in
+`signoff/pending` with its figure. The main misses are setup at the slow
+corner (partition -2.39 ns in the flow's final timing, top -0.43 ns), from
+repeaters and gates sized on estimated wires that the routed wires outgrew,
+and the electrical limits on the same nets.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` after the clock tree: WNS +0.075 ns, TNS 0; global route: WNS -0.350 ns, TNS -0.948 ns (router parasitics) | P2 |
-| top level timing | 8.695 ns | after the clock tree: WNS -1.245 ns, TNS -12.51 ns (early partition views, estimate) | T2 |
-| hold at the fast corner | no violation | `audio_part` +0.065 ns after the tree, +0.007 ns at global route; top +0.064 ns after the tree | P2, T2 |
-| SRAM clock advance | about 0.9 ns, slow corner | 0.97 to 1.00 ns slow, 0.37 to 0.43 ns fast (partition); banks 0.81 to 0.98 ns slow | P2, T2 |
-| port budgets | partition 2.0 ns, scan 6.7 ns; top per the specification's limits | set in the SDC; judged only at sign-off, not run yet | none |
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` final: WNS -2.390 ns, TNS -36.71 ns (flow extraction); top final: WNS -0.432 ns, TNS -0.697 ns | P3, T3 |
+| hold at the fast corner | no violation | `audio_part` +0.036 ns, top +0.039 ns (final, flow extraction) | P3, T3 |
+| SRAM clock advance | about 0.9 ns, slow corner | partition 1.082 ns slow, 0.517 ns fast (routed, project script); banks 0.75 to 0.92 ns slow, 0.33 to 0.42 ns fast (clock-tree stage) | P3, T3 |
+| port budgets | partition 2.0 ns, scan 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; top port skew over its limit (see `signoff/pending`) | P3, T3 |
 | throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2 |
 | partition size | about 17,000 cells planned | 39,675 logic cells, 9,202 registers (`LANES` = 2) | S1 |
 | top's own logic | about 13,000 cells planned | 23,701 cells | S1 |
-| partition utilization | 53% starting | 52.7% after placement, 69.0% after the clock tree (project script) | P2 |
+| partition utilization | 53% starting | 52.7% after placement, 69.3% routed (project script) | P2, P3 |
 | partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | P2 |
-| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | T2 |
-| channels between partitions | at most 40 um | 30.24 um | T2 |
-| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | set in the flow and held by the floorplan checks; not yet routed in detail | P2, T2 |
-| static IR drop | 1% partition, 2% top | not measured yet (top sources: bumps on TopMetal2, `scripts/power_sources.tcl`) | none |
-| clock skew | reported | partition registers 0.594 ns slow; top registers 4.73 to 5.98 ns | P2, T2 |
-| bench runtime | 40 s for all runs | 28.7 to 33.8 s top, up to 37.8 s partition | B2 |
+| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | T3 |
+| channels between partitions | at most 40 um | 30.24 um | T3 |
+| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | P3, T3 |
+| static IR drop | 1% partition, 2% top | `audio_part` 0.072% (0.86 mV, ideal supplies at its TopMetal1 pins); top: the check passed with bumps on TopMetal2 as sources | P3, T3 |
+| clock skew | reported | partition registers 0.708 ns slow, 0.386 ns fast (routed); top registers 1.248 ns slow, 0.598 ns fast (routed, project script; half the registers within 70 ps at the tree stage) | P3, T3 |
+| bench runtime | 40 s for all runs | 42 to 44 s for the partition under the sign-off tool on this machine, 58 s for the top while other runs shared the machine | P3, T3 |
 | coverage | 90% of lines and branches | 98.3% and 97.3% (partition), in CI | B2 |
 
 Run names refer to `runs/index.rst`, which names the commit of each run.
@@ -67,7 +68,7 @@ Run names refer to `runs/index.rst`, which names the commit of each run.
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off tool reads |
 | `doc/` | the plan, the interface specification, the review table and the test plan |
-| `runs/` | the run table and the records of decisive runs |
+| `runs/` | the run table, the records of decisive runs, and `signoff.csv`, the sign-off figures written by `signoff run --record` |
 
 ## Tools
 
@@ -89,7 +90,8 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit e2c1282, in about 26 minutes.
+`make ci` passed all eight steps in a fresh clone at commit c8eab65, in about 45 minutes while the sign-off runs shared the machine.
 
-`make signoff` has not yet run to its end. `build/` holds every result. Each stage records a hash of its inputs and is
+`make signoff` has not yet run from a clean checkout; its steps ran one by one
+in runs P3 and T3. `build/` holds every result. Each stage records a hash of its inputs and is
 redone when their content changes.
