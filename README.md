@@ -90,7 +90,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit c8eab65, in about 45 minutes while the sign-off runs shared the machine.
+`make ci` passed all eight steps in a fresh clone at commit c8eab65, in about 20 minutes while the sign-off runs shared the machine.
 
 `make signoff` has not yet run from a clean checkout; its steps ran one by one
 in runs P3 and T3. `build/` holds every result. Each stage records a hash of its inputs and is
