@@ -22,4 +22,5 @@ audio_shuffle,period_ns,8.695
 audio_shuffle,power_mw,204.502
 audio_shuffle,setup_slack_ns,-0.9233
 audio_shuffle,synth_cells,27409
+audio_shuffle,timed_endpoints,21554
 audio_shuffle,wire_length_um,3.02628e+06

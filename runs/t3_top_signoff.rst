@@ -131,8 +131,20 @@ Sign-off
 
 ``signoff run signoff/audio_shuffle.toml`` ran in full from 07:06, beside the
 partition's run and the project's checks. All checks but DRC had finished
-after 14 minutes, and DRC was still running when this record was first
-landed. Every check except these failed only on its
+after 14 minutes; DRC ran 1 h 46 min and then reported one of its decks
+(``extra4``) ended by signal 9, with no output: the kernel's out-of-memory
+killer had stopped KLayout processes while the partition's DRC, the top's
+DRC and the project's scan-shift simulation shared the 47 GB machine. The
+verdict::
+
+    SIGNOFF FAIL audio_shuffle (not signed off): 5 passed; failed: coverage,
+    gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+    routing, antenna, power, ir, corners, parasitics, sdc, constrained,
+    exceptions; open: drc, lvs, slack, clocks, electrical, levels, record
+
+DRC's two passing items compare the GDS with the database (no shape missing,
+no cell differing); no rule verdict came out of the run. The top's DRC runs
+again alone (``--only drc``). Every check except the open ones failed only on its
 pending row, which the run found had nothing left under it, so the bench,
 gate-level runs (with the bench's reset fix), coverage and mutants, the
 comparison with the RTL and with synthesis, crossings, placement, macros,
@@ -150,8 +162,12 @@ corners, parasitics and the constraint checks passed on their own items:
   150 ps at the typical corner on 20 register clock pins.
 * ``lvs``: the top's own items pass; the partition counts as clean only once
   it is signed off.
-* ``levels`` and ``record``: the partition has no passing run; the top's
-  figures were recorded by a second, partial run with ``--record``.
+* ``levels``: the partition has no passing run, and its full run had not
+  finished when the top's began.
+* ``record``: that run also counted the partitions without power (34.0 mW;
+  the power check notes that the partition's power was only what its Liberty
+  states). A partial run with ``--record`` after the partition's run counted
+  each partition at its own 42.6 mW and recorded 204.5 mW for the whole.
 
 What would be tried next
 ------------------------

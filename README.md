@@ -26,8 +26,9 @@ the design plan.
 Both levels have been taken through the first full pass: routed database,
 GDS, hand-off views and a full run of the sign-off command (runs P3 and T3).
 Neither level is signed off: `audio_part` ended SIGNOFF FAIL, every failure on an open item or on a
-pending row that the run itself retired, and the top's full run was still in its DRC when this was
-written (its other checks had finished, none failing outside the open items). Every open item stands in
+pending row that the run itself retired, and so did the top's, whose DRC did not finish (one deck's
+KLayout was killed for memory while other runs shared the machine; it runs
+again alone). Every open item stands in
 `signoff/pending` with its figure. The main misses are setup at the slow
 corner (partition -2.39 ns in the flow's final timing, top -0.43 ns), from
 repeaters and gates sized on estimated wires that the routed wires outgrew,
