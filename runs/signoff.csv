@@ -10,6 +10,7 @@ audio_part,period_ns,8.695
 audio_part,power_mw,42.6152
 audio_part,setup_slack_ns,-3.24323
 audio_part,synth_cells,42703
+audio_part,timed_endpoints,37412
 audio_part,wire_length_um,4.2885e+06
 audio_shuffle,bench_mac_cycles,1383
 audio_shuffle,cell_area_um2,679101
