@@ -173,14 +173,14 @@ $(1)/6_2_route.inputs: $(1)/6_1_grt.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tc
 $(1)/6_2_route.odb: $(1)/6_2_route.inputs
 	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
 
-$(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl FORCE
+$(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl \
+                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh FORCE
 	$$(stamp)
 
 $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
-	$$(call run,extract-$(3),$(6) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract.log)
-	$$(call run,eco-$(3),$(6) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/eco.tcl,$(1)/logs/6_3_eco.log)
+	@$(6) OPENROAD=$(OPENROAD) $(SCRIPTS)/eco_loop.sh $(1) $(3)
 
-$(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/final.tcl FORCE
+$(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)
 
 $(1)/6_final.odb: $(1)/6_final.inputs

@@ -113,7 +113,8 @@ proc connect_macro_clock {iterm wanted taps} {
   }
 
   set macro [$iterm getInst]
-  set name sram_clock_[string map {/ _} [$macro getName]]_[[$iterm getMTerm] getName]
+  set prefix [expr {[[$macro getMaster] isBlock] ? "sram_clock" : "gate_clock"}]
+  set name ${prefix}_[string map {/ _} [$macro getName]]_[[$iterm getMTerm] getName]
   set buffer [$block findInst $name]
   if {$buffer eq "NULL"} {
     set box [$macro getBBox]
@@ -375,4 +376,248 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 \
     >> $build/reports/${stage}_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
+}
+
+# A delay stage in front of any input pin of a clock cell, beside it
+proc insert_pin_stage {inst pin name master} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm $pin]
+  set net [$input getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $output
+  $input connect $output
+  lassign [$inst getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# Split {x y object} points in two at the median of the longer side of
+# their box until each group holds size points at most
+proc bisect_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_points [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [bisect_points [lrange $sorted $half end] $size]]
+}
+
+# Clock gates at their registers
+#
+# The registers behind one gate lie across the whole partition, since
+# placement groups them by data bit. Each gate goes to the median of its
+# registers and drives a tree of its own: leaves of eight registers by
+# bisection, then levels of four, and a root buffer beside the gate, all
+# sg13g2_buf_8. Returns the gates.
+proc build_gated_trees {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set gates {}
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+      }
+    }
+    set middle [expr {[llength $points] / 2}]
+    set gate_x [lindex [lsort -integer -index 0 $points] $middle 0]
+    set gate_y [lindex [lsort -integer -index 1 $points] $middle 1]
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+
+    set base [string map {/ _} [$net getName]]
+    set size 8
+    set level 0
+    while {[llength $points] > 4} {
+      incr level
+      set next {}
+      set index 0
+      foreach group [bisect_points $points $size] {
+        set sx 0
+        set sy 0
+        foreach point $group {
+          set sx [expr {$sx + [lindex $point 0]}]
+          set sy [expr {$sy + [lindex $point 1]}]
+        }
+        set x [expr {$sx / [llength $group]}]
+        set y [expr {$sy / [llength $group]}]
+        set name ${base}_tree_${level}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list $x $y [$buffer findITerm A]]
+        incr index
+        incr buffers
+      }
+      set points $next
+      set size 4
+    }
+
+    set root [odb::dbInst_create $block $master ${base}_tree_root]
+    set out [odb::dbNet_create $block ${base}_tree_root_net]
+    $out setSigType CLOCK
+    foreach point $points {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $out
+    $root setLocation $gate_x $gate_y
+    $root setPlacementStatus PLACED
+    incr buffers
+  }
+  detailed_placement
+  puts "clock: [llength $gates] clock gates at their registers, $buffers buffers in their trees"
+  return $gates
+}
+
+# Register clock pins at or below a clock net, through buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm X] getNet]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Hang the detached clock pins of the gates on the register tree so that
+# their registers arrive with the rest: first by an estimate of the gated
+# tree's delay (ns, slow corner), then each branch's delay stage picked
+# on the registers' own mean arrival
+proc hang_clock_gates {detached advance} {
+  set mean [mean_register_arrival slow]
+  set taps [tree_taps]
+  set stages {}
+  foreach pair $detached {
+    lassign $pair iterm net
+    lappend stages [connect_macro_clock $iterm [expr {$mean - $advance}] $taps]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set mean [mean_register_arrival slow]
+  set wanted {}
+  foreach pair $detached {
+    lassign $pair iterm net
+    set gate [$iterm getInst]
+    set sum 0.0
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    foreach sink $sinks {
+      set sum [expr {$sum + [pin_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slow]}]
+    }
+    set late [expr {$sum / [llength $sinks] - $mean}]
+    set pin [get_pins [$gate getName]/CLK]
+    dict set wanted $iterm [expr {[pin_arrival $pin slow] - $late}]
+    puts [format "clock: %s registers %+.3f ns from the mean" [$gate getName] $late]
+  }
+  return [sweep_delay_stages $detached $stages $wanted]
+}
+
+# Mean slow-corner arrival (ns) of the registers behind each cell that
+# drives register clock pins: {driver_instance mean count}
+proc leaf_driver_means {} {
+  set sums {}
+  set counts {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set key [$driver getName]
+      dict set sums $key [expr {[dict exists $sums $key] ? [dict get $sums $key] + [dict get $corners slow] : [dict get $corners slow]}]
+      dict incr counts $key
+    }
+  }
+  set groups {}
+  dict for {key sum} $sums {
+    lappend groups [list $key [expr {$sum / [dict get $counts $key] * 1e9}] [dict get $counts $key]]
+  }
+  return $groups
+}
+
+# Delay stages in front of the leaf drivers whose registers arrive early,
+# up to a percentile of the leaf means, to within 60 ps; two rounds
+proc balance_leaf_drivers {percentile} {
+  set masters {{0.60 sg13g2_dlygate4sd3_1} {0.38 sg13g2_dlygate4sd2_1} {0.22 sg13g2_dlygate4sd1_1} {0.09 sg13g2_buf_2}}
+  set block [ord::get_db_block]
+  set stages 0
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set groups [leaf_driver_means]
+    set means [lsort -real [lmap group $groups {lindex $group 1}]]
+    set target [lindex $means [expr {int($percentile * ([llength $means] - 1))}]]
+    puts [format "clock: round %d, %d leaf drivers, means %.3f to %.3f ns, target %.3f ns" $round [llength $groups] \
+            [lindex $means 0] [lindex $means end] $target]
+    foreach group $groups {
+      lassign $group name mean count
+      set need [expr {$target - $mean}]
+      set inst [$block findInst $name]
+      set pin [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set index 0
+      while {$need > 0.06 && $index < 4} {
+        foreach pair $masters {
+          lassign $pair delay master
+          if {$delay <= $need + 0.03} {
+            break
+          }
+        }
+        incr index
+        insert_pin_stage $inst $pin ${name}_leaf_${round}_$index $master
+        set need [expr {$need - $delay}]
+        incr stages
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [lsort -real [lmap group [leaf_driver_means] {lindex $group 1}]]
+  puts [format "clock: %d leaf delay stages, leaf means now %.3f to %.3f ns" $stages [lindex $means 0] [lindex $means end]]
 }

@@ -15,16 +15,39 @@ set_dont_use $dont_use
 # mean register, for the SRAM input hold derived in the plan.
 set sram_clocks [detach_sram_clocks $sram_patterns]
 
+# Gated trees
+#
+# Every gate's registers are spread over the die at about one in 90 um. The
+# tree builder gave each gate an H-tree of some 60 buffers; our own takes
+# about 20. The gates then come off the root net like the SRAMs.
+set gates [build_gated_trees]
+set gate_clocks {}
+foreach gate $gates {
+  set iterm [$gate findITerm CLK]
+  lappend gate_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
 # Register tree
 #
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
-# hold 8 sinks at most.
+# hold 8 sinks at most, on sg13g2_buf_4 within 60 um.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 100 -buf_list {sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Gates on the register tree, about 1.0 ns of gated tree ahead of the mean
+hang_clock_gates $gate_clocks 1.0
+report_clock_skew > $build/reports/cts_tree_skew.txt
+
+# Leaf balance
+#
+# Leaf drivers whose registers arrive early get delay stages up to the 90th
+# percentile.
+balance_leaf_drivers 0.9
 write_db $build/5_1_tree.odb
 estimate_parasitics -placement
 

@@ -1,13 +1,19 @@
-# Timing and electrical repair on the routed database of either level
+# One round of timing and electrical repair on a routed database of either
+# level, on its own extracted parasitics, with incremental routing
 
 source flow/scripts/setup.tcl
 source flow/scripts/clock.tcl
-read_db $build/6_2_route.odb
+source flow/scripts/parasitics.tcl
+set tag $::env(ECO_TAG)
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 design_rules
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+
+# Repair buffers drive routed wires of up to a millimetre here, which an
+# sg13g2_buf_1 took at 1.4 ns of slew in an earlier run
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_propagated_clock [all_clocks]
 free_scan_enable
 
@@ -18,9 +24,8 @@ if {$design eq "audio_part"} {
 }
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 
-# Parasitics of the routed wires
-read_spef $build/6_2_route.spef
-report_stage_timing eco_before
+# Parasitics of the routed wires, by corner
+read_corner_spefs $build/$tag
 
 # Every cell as it stands, to find what the repair touched
 set block [ord::get_db_block]
@@ -29,12 +34,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Antenna diodes go in ahead of the repair, so their loads count
 remove_fillers
 global_route -start_incremental
+if {[check_antennas]} {
+  repair_antennas
+}
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -allow_setup_violations
-report_stage_timing eco_repaired
+report_stage_timing ${tag}_repaired
 
 # Only new and resized cells move while the rest stays locked
 set changed {}
@@ -73,17 +82,17 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${tag}_congestion.rpt
 
-set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+set route_args [list -output_drc $build/reports/${tag}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $build/reports/eco_antennas.txt
+check_antennas -report_file $build/reports/${tag}_antennas.txt
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db $build/6_3_eco.odb
+write_db $::env(ECO_OUT)

@@ -1,8 +1,21 @@
-# Parasitics of the routed database, in a session of its own because
-# extraction drops the router's patches from the database in memory
+# Parasitics of a routed database and its timing on them, in a session of
+# its own because extraction drops the router's patches from the database
+# in memory
 
 source flow/scripts/setup.tcl
-read_db $build/6_2_route.odb
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_2_route.spef
+source flow/scripts/clock.tcl
+source flow/scripts/parasitics.tcl
+set tag $::env(ECO_TAG)
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+design_rules
+set_propagated_clock [all_clocks]
+
+write_corner_spefs $build/$tag
+read_corner_spefs $build/$tag
+report_stage_timing $tag
+
+set report [open $build/reports/${tag}_timing.txt a]
+puts $report "electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]"
+close $report

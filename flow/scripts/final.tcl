@@ -2,6 +2,7 @@
 
 source flow/scripts/setup.tcl
 source flow/scripts/clock.tcl
+source flow/scripts/parasitics.tcl
 read_db $build/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -16,11 +17,9 @@ write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final_pg.v
 
-# Parasitics from the platform's extraction rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# Parasitics from the platform's extraction rules, by corner
+write_corner_spefs $build/6_final
+read_corner_spefs $build/6_final
 
 report_stage_timing final
 set means [open $build/reports/final_clock_mean.txt w]

@@ -7,7 +7,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 design_rules
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+
+# Repair buffers drive global-route wires of up to a millimetre here, which
+# an sg13g2_buf_1 took at 1.4 ns of slew once routed in an earlier run
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_propagated_clock [all_clocks]
 free_scan_enable
 

@@ -1,0 +1,82 @@
+#!/bin/bash
+# Repair rounds on a level's routed database, each on the parasitics
+# extracted from the round before, until a round no longer gains.
+#   eco_loop.sh LEVEL_DIR NAME  (environment as for the level's ECO stage;
+#   ECO_ROUNDS, default 3, bounds the rounds)
+set -euo pipefail
+dir=$1
+name=$2
+rounds=${ECO_ROUNDS:-3}
+openroad=${OPENROAD:-openroad}
+
+run() {
+  local label=$1 log=$2
+  shift 2
+  echo "$label started"
+  local start=$(date +%s)
+  if "$@" > "$log" 2>&1; then
+    echo "$label done in $(( $(date +%s) - start )) s"
+  else
+    tail -30 "$log"
+    echo "$label failed, see $log"
+    exit 1
+  fi
+}
+
+figure() {
+  local value
+  value=$(awk -v key="$1" '$1 == key {print $2}' "$2")
+  if [ -z "$value" ]; then
+    echo "no $1 in $2" >&2
+    exit 1
+  fi
+  echo "$value"
+}
+
+# A round gains when its worst setup slack is 5 ps better, or its total
+# 2% better with the worst no more than 5 ps worse, or it has fewer slew,
+# capacitance and fanout misses with the worst no more than 5 ps worse, and
+# it breaks no hold that the round before met
+gains() {
+  awk -v wns="$1" -v tns="$2" -v hold="$3" -v misses="$4" -v best_wns="$5" -v best_tns="$6" -v best_hold="$7" \
+      -v best_misses="$8" 'BEGIN {
+    if (hold < 0 && best_hold >= 0) exit 1
+    if (misses < best_misses && wns >= best_wns - 0.005) exit 0
+    if (wns > best_wns + 0.005) exit 0
+    if (tns > best_tns - 0.02 * best_tns && tns > best_tns + 0.001 && wns >= best_wns - 0.005) exit 0
+    exit 1
+  }'
+}
+
+db=$dir/6_2_route.odb
+best=
+for round in $(seq 0 "$rounds"); do
+  tag=eco_$round
+  ECO_IN=$db ECO_TAG=$tag run "extract-$name $round" "$dir/logs/6_3_extract_$round.log" \
+    "$openroad" -no_init -no_splash -exit flow/scripts/extract.tcl
+  report=$dir/reports/${tag}_timing.txt
+  wns=$(figure wns_slow_ns "$report")
+  tns=$(figure tns_slow_ns "$report")
+  hold=$(figure whs_fast_ns "$report")
+  misses=$(figure electrical_violations "$report")
+  echo "eco-$name round $round: setup WNS $wns ns, TNS $tns ns, hold WNS $hold ns, $misses electrical misses" \
+       "(extracted, slow and fast)"
+  if [ -n "$best" ] && ! gains "$wns" "$tns" "$hold" "$misses" "$best_wns" "$best_tns" "$best_hold" "$best_misses"; then
+    echo "eco-$name round $round gained nothing; the database of the round before is kept"
+    break
+  fi
+  best=$db
+  best_wns=$wns
+  best_tns=$tns
+  best_hold=$hold
+  best_misses=$misses
+  if [ "$round" -eq "$rounds" ]; then
+    break
+  fi
+  next=$dir/6_3_eco_$((round + 1)).odb
+  ECO_IN=$db ECO_TAG=$tag ECO_OUT=$next run "eco-$name $((round + 1))" "$dir/logs/6_3_eco_$((round + 1)).log" \
+    "$openroad" -no_init -no_splash -exit flow/scripts/eco.tcl
+  db=$next
+done
+cp "$best" "$dir/6_3_eco.odb"
+echo "eco-$name: $best kept as $dir/6_3_eco.odb"
