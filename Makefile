@@ -302,7 +302,9 @@ handoff: views-part views-top
 	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
 	     build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
 	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  for corner in slow typ fast; do \
+	    cp build/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*

@@ -22,6 +22,12 @@ write_corner_spefs $build/6_final
 read_corner_spefs $build/6_final
 
 report_stage_timing final
+
+# Slack of the worst endpoints, to hold against the sign-off's
+report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -format end -digits 4 \
+  > $build/reports/final_endpoints_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -format end -digits 4 \
+  > $build/reports/final_endpoints_hold.txt
 set means [open $build/reports/final_clock_mean.txt w]
 foreach corner $corners {
   puts $means [format "%s %.3f" $corner [mean_register_arrival $corner]]
@@ -30,3 +36,66 @@ close $means
 report_clock_skew > $build/reports/final_skew.txt
 report_cells_by_unit $build/reports/final_cells.txt
 report_design_area > $build/reports/final_area.txt
+
+# Clock network cells by master, and hold buffers by the mode whose paths
+# they serve: a buffer whose loads, through further hold buffers, are scan
+# inputs serves shift
+proc serves_scan {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match test_scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+    set inst [$load getInst]
+    if {[string match hold* [$inst getName]] && [serves_scan [[$inst findITerm X] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set clock_cells {}
+set hold_counts {func 0 shift 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      dict update clock_cells [$master getName] entry {
+        if {![info exists entry]} {
+          set entry {0 0.0}
+        }
+        set entry [list [expr {[lindex $entry 0] + 1}] [expr {[lindex $entry 1] + $area}]]
+      }
+    }
+    if {[string match hold* [$inst getName]]} {
+      dict incr hold_counts [expr {[serves_scan $net] ? "shift" : "func"}]
+    }
+  }
+}
+set report [open $build/reports/final_clock_cells.txt w]
+set count 0
+set sum 0.0
+dict for {master entry} $clock_cells {
+  puts $report [format "%-24s %6d %10.0f" $master {*}$entry]
+  incr count [lindex $entry 0]
+  set sum [expr {$sum + [lindex $entry 1]}]
+}
+puts $report [format "%-24s %6d %10.0f" "clock cells" $count $sum]
+puts $report "hold buffers: [dict get $hold_counts func] on functional paths, [dict get $hold_counts shift] on scan inputs"
+close $report

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+read_spef $build/6_final_$corners.spef
 
 # The view serves the top's shift mode too, so the scan arcs stay in it
 unset_case_analysis [get_ports test_scan_en]

@@ -31,10 +31,19 @@ foreach part $parts {
   }
 }
 
+# The corner's own SPEF of each level, written beside the nominal one with
+# the sign-off's capacitance scale
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
+  set top_spef [file rootname $::env(FLAT_TOP_SPEF)]_$corner.spef
+  set part_spef [file rootname $::env(FLAT_PART_SPEF)]_$corner.spef
+  foreach spef [list $top_spef $part_spef] {
+    if {![file exists $spef]} {
+      error "no parasitics of corner $corner: $spef"
+    }
+  }
+  read_spef $top_spef
   foreach part $parts {
-    read_spef -path [get_full_name $part] $::env(FLAT_PART_SPEF)
+    read_spef -path [get_full_name $part] $part_spef
   }
 
   # Every net with a load must have its parasitics. Unused macro outputs
