@@ -2,7 +2,7 @@ Design review
 =============
 
 Rows whose tests have not yet run are marked as such in the status column. Run
-names (S1, P1, T1, B1, B2, P2, T2) refer to the run records.
+names (S1, P1, T1, B1, B2, P2, T2, P3, T3) refer to the run records.
 
 Before design work the plan was checked by working concrete cases through it and
 recomputing its budgets. Rows R1 to R13 are the faults found then, and rows S1
@@ -79,7 +79,12 @@ and "flow run" means the implementation run that measures the figure.
      - After reset both levels write zeros marked invalid into every history
        and bank word (512 cycles), and the ready outputs stay low until then.
      - reset_mid, four-state reset run, gate-level runs from random starts
-     - bench passed (B1); gate-level and four-state runs not yet run
+     - bench passed (B1); four-state run passed at both levels on the frozen
+       RTL, ready 513 cycles after reset in the partition and 516 at the top,
+       no unknown value (``four-state-part``, ``four-state-top``, see
+       Verification); gate-level runs passed 18 of 18 at both levels, the nine
+       bench runs on the synthesis and the final netlist, each from three
+       random start states and from all ones (sign-off ``gatesim``, P3 and T3)
    * - R7
      - Clock gates opened only for ``test_scan_en``. Registers that load once
        per house pulse missed a short synchronous reset and stayed unknown.
@@ -87,7 +92,10 @@ and "flow run" means the implementation run that measures the figure.
      - The gate opens for the functional enable or a registered reset-active
        signal.
      - four-state reset run, reset_mid on the netlist
-     - not yet run
+     - passed: four-state run at both levels, no control output unknown
+       after a minimum-length reset (see Verification); reset_mid among the
+       gate-level runs on the synthesis and final netlists of both levels, from
+       random starts (P3, T3)
    * - R8
      - ``rst_n`` was registered at the top and again in each partition, so the
        skid buffers and decoder raised ready a cycle or more before the parsers

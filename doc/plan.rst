@@ -248,9 +248,11 @@ c + 3 to c + 514    512 cycles of clearing, histories and banks
 c + 516             all ready outputs are high, 516 cycles after reset ends
 =================== ========================================================
 
-Each partition has four scan chains of about 1,500 flip-flops. The four chains
-of the top use ``test_scan_in[3:0]`` and ``test_scan_out[3:0]``, and partition
-``p`` uses bits ``4p+7`` to ``4p+4``. One chain load takes about 60 us at 25 MHz.
+Each partition has four scan chains of 2,300 flip-flops and the top four of
+1,279 or 1,280 (runs P3 and T3). The four chains of the top use
+``test_scan_in[3:0]`` and ``test_scan_out[3:0]``, and partition ``p`` uses bits
+``4p+7`` to ``4p+4``. A load of the longest chain takes 2,300 x 40 ns = 92 us at
+25 MHz.
 In ``shift`` the SRAM enables are held off and the top ports have 10 ns of input
 or output delay.
 
@@ -316,7 +318,7 @@ top die                                 4,836.96 x 2,332.26 um, ratio 2.07
 top north band                          370.4 um
 ======================================= ===========================================
 
-These figures supersede the estimate above and the first sizes of the top below.
+These figures supersede the estimate above.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -353,32 +355,36 @@ leaves is the first thing to try when the partition is next implemented.
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
 
-The three memories face the MAC logic. Coordinates are from the partition origin.
+The three memories face the MAC logic. Coordinates are from the partition origin,
+as the floorplan script places them in the outline at RTL freeze.
 
 ============ ============== ================= ==================================
 instance     orientation    lower left, um    pins
 ============ ============== ================= ==================================
-``u_coef``   MX             (107.52, 3.78)    facing north, into the channel
+``u_coef``   MX             (207.36, 3.78)    facing north, into the channel
 ``u_hist0``  R90            (4.80, 275.94)    facing east, into the middle band
-``u_hist1``  MX R90         (803.70, 275.94)  facing west, into the middle band
+``u_hist1``  MX R90         (1003.38, 275.94) facing west, into the middle band
 ============ ============== ================= ==================================
 
 ``u_hist1`` is mirrored rather than turned the other way, so both history
 memories have their address and data bits in the same order from south to north.
 From south to north the partition holds ``u_coef``, a channel of 80.8 um between
 the macros (60.8 um of rows inside the halos), the history memories with the
-middle band between them, and a north band of 466.7 um. The MAC lanes, read-data
+middle band between them, and a north band of 893.8 um. The MAC lanes, read-data
 capture registers and history write logic are in the middle band. The parsers,
 pending buffers, tracker, configuration and bank writer are in the north band,
 next to the pins.
 
-50 of the 206 signal pins of ``u_coef`` (18 ``A_DIN``, 16 ``A_BM`` and 16
-``A_DOUT``) lie under the history columns and their halos, at most 95 um from the
-middle band. Their registers sit in the channel right above them.
+At 1,199.52 um the middle band is 807.2 um wide between the history memories
+(787.2 um between their halos), so ``u_coef`` (207.36 to 991.84 um) lies wholly
+below it and none of its pins is under a history column. The floorplan check
+still holds every read-data capture register within 120 um of its pin.
 
-All 131 pins of ``audio_part`` are on Metal4 on the north edge, between 20.16 and
-260.16 um from the west corner, below the gap beside the bank. Their order
-follows the logic inside, with the bank bus at the east end, nearest the bank.
+All 131 pins of ``audio_part`` are on Metal4 on the north edge, at a 1.44 um
+pitch from 20.16 to 207.36 um from the west corner, inside the pin region that
+the floorplan script allows (20.16 to 260.16 um) and below the gap beside the
+bank. Their order follows the logic inside, with the bank bus at the east end,
+nearest the bank. The Integration notes list them by group.
 
 Top outline
 ~~~~~~~~~~~
@@ -390,29 +396,46 @@ row grid, so the four copies see the top-level tracks alike. The floorplan scrip
 makes its tracks from the technology LEF pitches. The stock track file of
 the flow platform uses 0.42 um for Metal2 and Metal4, and would break this.
 
+The top floorplan script reads the partition's size from its abstract and
+derives the rest. The figures below are those of the outline at RTL freeze, as
+built in runs T2 and T3.
+
 ====================== ======================================================
 item                   value
 ====================== ======================================================
+partition              1,199.52 x 1,958.04 um, 2,499 tracks by 518 rows
 channel                30.24 um, 63 tracks
-partition step         1,030.08 um, 2,146 tracks
-partition origins      x = 20.16 + 1,030.08 p, y = 18.90 um
-die width              2 x 20.16 + 4 x 999.84 + 3 x 30.24 = 4,130.40 um
-north band             415.80 um, 110 rows
-die height             18.90 + 1,530.90 + 415.80 = 1,965.60 um, ratio 2.10
+partition step         1,229.76 um, 2,562 tracks
+partition origins      x = 20.16 + 1,229.76 p, y = 22.68 um
+die width              2 x 20.16 + 4 x 1,199.52 + 3 x 30.24 = 4,929.12 um
+north band             370.44 um, 98 rows
+die height             22.68 + 1,958.04 + 370.44 + 22.68 = 2,373.84 um
+die area, ratio        11.70 mm2, 2.08:1
+four partitions        9.39 mm2, 80% of the die
 ====================== ======================================================
 
-The north band holds, from south to north, 30.24 um of rows, the banks with their
-halos (239.77 um) and a logic band of about 146 um under the north pins. Each
-bank is placed MX with its pins facing north, its east edge 10 um inside that of
-its partition. The gap west of each bank is about 320 um wide and carries the
-signals of its partition. Formatters sit under their ``tx`` pins, the skid
-buffers and the registers that face each partition at the north end of its gap,
-the crossbar arbiters and return registers beside each bank, the configuration
-decoder and reset register at the west end and ``house_sync`` at the east end.
+The north band is sized for the top's own cells at 50% of what the banks and
+their halos leave free, but never less than 120 um of rows above the banks.
+On the 499,486 um2 of cells of T3's floorplan (after the scan swap) the first
+rule gives 342.7 um, so the second sets the band: 219.77 um of bank, 20 um of
+halo and 120 um of rows, rounded up with the halo to 98 rows.
 
-The band has about 1,040,000 um2 beside the banks. The top-level cells, estimated
-at 13,000 (390,000 um2 at the partition average of 30 um2 a cell), take about
-37% of it. The rest is left for the partition buses and the long distribution
+From south to north the band holds 11.34 um of halo between the partitions and
+the banks, the banks (219.77 um) and 139.33 um of rows under the north pins,
+129.33 um of them clear of the banks' halos.
+Each bank is placed MX with its pins facing north, its east edge 10.03 um inside
+that of its partition. The gap west of each bank is 504.0 um wide and carries
+the signals of its partition, whose pins lie in its first 210 um. Formatters sit
+under their ``tx`` pins, the skid buffers and the registers that face each
+partition at the north end of its gap, the crossbar arbiters and return
+registers beside each bank, the configuration decoder and reset register at the
+west end and ``house_sync`` at the east end.
+
+The banks and their halos leave about 1,134,000 um2 of the band. The top's
+cells of T3's floorplan take 44% of it. The first synthesis (run S1) counted
+23,701 cells against the 13,000 planned, and after routing the project script
+reads 58.0% (standard cells over the core less macros, halos and blockages,
+run T3). The rest is left for the partition buses and the long distribution
 routes along the band.
 
 Timing plan
@@ -580,7 +603,7 @@ The average signal wire is 2.07 ohm/um and 0.173 fF/um, and Metal5 is
 0.68 ohm/um and 0.086 fF/um. These are estimates. The slow-corner extraction,
 the 5% derate and detours add perhaps 30%, so we plan with 1.0 ns/mm for short
 routes and 0.5 ns/mm for long routes along the band, which go on Metal5 and
-TopMetal1 with sg13g2_buf_8. Across the whole die (4.1 mm) that is about 2 ns.
+TopMetal1 with sg13g2_buf_8. Across the whole die (4.9 mm) that is about 2.5 ns.
 Each long route (house and reset distribution, the configuration bus and the
 crossbar return buses) still gets one register-to-register cycle. The first
 placed run of the top must confirm these figures.
@@ -644,10 +667,11 @@ The late change stops a packet that failed its check from writing history. The
 commit slot has its own write flag, so the change is one gate per slot, the flag
 ANDed with that slot's ``ok``. The flags and the write data registers sit in the
 middle band beside the history memory pins. After global placement the flow adds
-a small group of spare cells there (NAND2, NOR2, AND2, inverters and two scan
-flip-flops), and a partial blockage caps the density at 50% in a 40 um strip
-beside the pins of each history memory. The new cells then fit without moving
-macros or pins, and the same database change serves all four copies.
+twelve spare gates in each of two strips there (four AND2, two NAND2, two
+NOR2, two inverters, an A21OI and a MUX2, inputs tied low), and a partial
+blockage caps the density at 50% in each 40 um strip beside the pins of a
+history memory. The new cells then fit without moving macros or pins, and the
+same database change serves all four copies.
 
 Figures that come from runs
 ---------------------------

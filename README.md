@@ -68,7 +68,7 @@ Run names refer to `runs/index.rst`, which names the commit of each run.
 | `scripts/` | the project's own checks (`scripts/checks`) and the generator of the top's power sources |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off tool reads |
-| `doc/` | the plan, the interface specification, the review table and the test plan |
+| `doc/` | the plan, the interface specification, the integration notes, the review table and the test plan |
 | `runs/` | the run table, the records of decisive runs, and `signoff.csv`, the sign-off figures written by `signoff run --record` |
 
 ## Tools
