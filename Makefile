@@ -335,3 +335,4 @@ include ci.mk
 
 # The project's own sign-off scripts
 include checks.mk
+include eco/eco.mk
