@@ -539,6 +539,62 @@ The fast-corner advance is lower than the 0.45 ns estimated above, because the
 delay cells and the tree's buffers do not scale alike, so a little more hold is
 repaired at the fast corner than planned.
 
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The partition has 9,200 registers. About 5,000 of them sit behind the 40
+entry gates of ``u_pending`` (125 each) and 800 behind the eight state gates
+of ``u_tracker`` (100 each). Placement groups registers by data bit, so the
+registers of one gate lie across the whole partition, about one in 90 um over
+some 640 x 1,450 um. The first tree (runs P2 and P3) let the tree builder
+build an H-tree below each gate from wherever the gate had been placed, with
+a buffer every 100 um and sg13g2_buf_16 throughout. That gave some 75 buffers
+a gate and 4,162 sg13g2_buf_16 in all (about 189,000 um2, 23.2 of the
+42.6 mW measured in run P3), and the gated registers arrived up to 0.7 ns
+apart from the others.
+
+The tree is now built to this plan (``flow/scripts/cts.tcl``).
+
+* Each gate goes to the median of its registers and drives a tree of its own.
+  Leaves of eight registers come from halving the registers along the longer
+  side of their box until eight are left. The leaves are grouped by four the
+  same way, and a root buffer sits beside the gate. Every buffer is
+  sg13g2_buf_8: a leaf carries eight clock pins and about 500 um of wire
+  (120 fF), a level buffer four leaves across some 300 um. A 125-register
+  gate takes 21 buffers.
+* The gates are then taken off the root net like the SRAMs, and the tree
+  builder builds the register tree for the 3,389 ungated registers: leaves of
+  eight within 60 um on sg13g2_buf_4 (about 30 fF), levels on sg13g2_buf_8
+  with a buffer every 100 um, and a sg13g2_buf_16 root.
+* Each gate hangs on a tree buffer, through a repeater every 400 um, a delay
+  cell and a sg13g2_buf_8, so that its registers reach the mean register
+  arrival. The tap is picked by an estimate of 1.0 ns for the gate and its
+  three levels, and the delay cell on the registers' measured mean arrival.
+* Leaf drivers whose registers arrive early get delay stages up to the 90th
+  percentile of the leaf means.
+* The SRAMs keep their advance of about 0.9 ns at the slow corner (see above).
+
+Liberty's fanout limit of 8 holds on every clock net. The clock slew limit of
+150 ps at the typical corner is met with these loads by the buffers' tables
+(sg13g2_buf_8 at 120 fF and sg13g2_buf_4 at 30 fF both stay under 110 ps
+before wire).
+
+================================== ============== ==============
+clock network, partition           run P3         run P4
+================================== ============== ==============
+clock cells                        4,160 (tree)   3,744
+clock cell area                    189,000 um2    58,600 um2
+register arrival, slow, min/max    2.057/2.765    2.611/3.148
+register arrival, slow, 5%/95%     --             2.660/2.854
+hold buffers                       about 2,000    1,447
+================================== ============== ==============
+
+The P4 figures are from its clock-tree database on placement parasitics, the
+P3 ones after routing. The late end at 3.15 ns is six leaves of the register
+tree itself, so the register skew of 0.54 ns there misses the aim of 0.30 ns.
+1,321 of the 1,447 hold buffers serve scan inputs, so the chains' order
+across leaves, not the functional paths, now sets the hold repair.
+
 A partition's registers sit its whole internal tree behind its clock pin, and
 that is more than the top's own tree would be. Hung on the top's tree, the four
 partitions came out 0.06 to 1.54 ns behind the top's registers. The top
