@@ -11,7 +11,7 @@
  
  Output streams
  ~~~~~~~~~~~~~~
-@@ -390,9 +390,44 @@
+@@ -390,9 +390,46 @@
  
  Each group has a 6-bit write pointer ``wp``, shared by its four channels. Commit
  slot ``j`` (0 or 1) has its own write flag, which is 1 for every commit that
@@ -24,7 +24,8 @@
 +
 +A commit that takes a failing entry (``ok`` at 0) leaves its slot's flag at 0.
 +It writes nothing into either history memory and ``wp`` holds, so the group's
-+ring keeps the samples it had and the channel repeats its last good sample.
++ring keeps the samples it had and the filter goes on from the channel's last
++good sample.
 +Everything else about the entry is as for a good one. It was counted when its
 +packet ended, it is freed from the pending buffer, it clears the miss count,
 +and the tracker steps ``phi`` by ``per`` with ``e = 0``, so ``per`` is
@@ -53,13 +54,14 @@
 +n+4   ``G`` (1)                 1          22           23        ``G``, ``F``
 +===== ========================= ========== ============ ========= ===================
 +
-+At pulses n and n+1 the output repeats the output of pulse n-1. At n+3 the good
-+sample ``F`` of slot 1 goes to position 21, since slot 0 is not flagged, and
-+``wp`` advances by one.
++At pulses n and n+1 the filter reads the window of pulse n-1 again, so the
++output stays at about the output of pulse n-1. At n+3 the good sample ``F`` of
++slot 1 goes to position 21, since slot 0 is not flagged, and ``wp`` advances by
++one.
  
  Filter
  ~~~~~~
-@@ -410,8 +445,10 @@
+@@ -410,8 +447,10 @@
  2**14) >>> 15)``.
  
  The bank word of a channel is ``{6'b0, err, v, y}`` with ``v`` the ``v`` bit of
@@ -72,7 +74,7 @@
  ``{6'b0, 1'b0, 1'b1, 24'b0}``. The four words of a group are written to
  ``{house_slot, g, c}`` after its MACs.
  
-@@ -452,6 +489,7 @@
+@@ -452,6 +491,7 @@
  bank write and bank read on one address           cannot happen, because the read slot is never the written slot
  two formatters reading one bank                   round robin, one read per cycle per bank
  a packet for a full group                         dropped and counted, other groups unaffected
