@@ -154,7 +154,7 @@ abstract-part: $(PART_VIEW_FILES)
 # clock-tree database before global routing, $(8) the clock-tree script and
 # $(9) the global-routing script
 define back_end
-$(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/$(8).tcl constraints/$(notdir $(1)).func.sdc FORCE
+$(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/$(8).tcl constraints/$(notdir $(1)).func.sdc FORCE
 	$$(stamp)
 
 $(1)/5_cts.odb: $(1)/5_cts.inputs

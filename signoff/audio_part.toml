@@ -57,3 +57,20 @@ reason = "scan chains are stitched by the flow after global placement"
 what = "constant_output"
 names = ["bank_wdata[26]", "bank_wdata[27]", "bank_wdata[28]", "bank_wdata[29]", "bank_wdata[30]", "bank_wdata[31]"]
 reason = "the bank word is {6'b0, err, v, y} (interface specification, section Filter): bits 31 to 26 are written as 0 by design"
+
+# Registers that synthesis merged, packed, recoded or copied (run R1)
+[[retimed]]
+registers = ["rx_ready", "u_sequencer.stream_tap", "u_sequencer.stream_first", "u_sequencer.stream_last", "u_sequencer.stream_misaligned", "u_sequencer.hist_enable", "u_sequencer.hist_write", "u_sequencer.hist_wdata", "u_sequencer.hist_wmask", "u_sequencer.coef_wdata", "u_sequencer.coef_wmask", "u_mac.gen_lane*.u_lane.partial_low", "u_tracker.error_period"]
+reason = "synthesis merges registers that always hold the same value as another (opt_merge after opt_dff), so these have no partner of their own"
+
+[[retimed]]
+registers = ["u_pending.count", "u_mac.hist_tag_delay", "u_mac.coef_tag_delay", "u_mac.valid_delay", "u_mac.active_delay", "u_mac.tap_delay", "u_mac.first_delay", "u_mac.last_delay", "u_mac.misaligned_delay", "gen_parser*.u_parser.line_start"]
+reason = "unpacked arrays become memories whose constant-address writes memory_share joins into wide words, so the netlist's count[1][0] is group 4 and the RTL's is group 1"
+
+[[retimed]]
+registers = ["gen_parser[1].u_parser.state", "gen_parser[1].u_parser.history_ones"]
+reason = "the parser state is recoded one-hot by the first synth -run :fine, and parser 1 reads the ready bit that synthesis merged"
+
+[[retimed]]
+registers = ["u_sequencer.position"]
+reason = "memory_dff copies position[6:4] into the read address of write_pointer, and the copy loses its names (u_sequencer/_3483_ to _3485_)"

@@ -529,6 +529,12 @@ proc hang_clock_gates {detached advance} {
   foreach pair $detached {
     lassign $pair iterm net
     lappend stages [connect_macro_clock $iterm [expr {$mean - $advance}] $taps]
+
+    # A tap keeps Liberty's fanout limit of 8
+    set taps [lmap tap $taps {
+      if {[llength [[[[lindex $tap 0] findITerm X] getNet] getITerms]] > 8} continue
+      set tap
+    }]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -620,4 +626,166 @@ proc balance_leaf_drivers {percentile} {
   estimate_parasitics -placement
   set means [lsort -real [lmap group [leaf_driver_means] {lindex $group 1}]]
   puts [format "clock: %d leaf delay stages, leaf means now %.3f to %.3f ns" $stages [lindex $means 0] [lindex $means end]]
+}
+
+# Scan chains in leaf order
+#
+# The chains were stitched by placement before the tree, and neighbours on
+# a chain often hang on different leaves, whose arrivals differ by up to the
+# skew, so most hold buffers served scan inputs. Each chain keeps its
+# flip-flops and its path through the partition, but the flip-flops of one
+# leaf now follow each other, in the order of their mean place on the old
+# chain, so a chain changes leaf about once per leaf.
+
+# Buffers and delay cells
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]
+}
+
+# The driver behind a pin, through buffers: an instance or a port's name
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Buffers left driving nothing, and their nets, back to a register or port
+proc remove_dangling {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc leaf_of {flop} {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc restitch_scan_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set next {}
+  foreach flop [scan_flops] {
+    set source [scan_source [$flop findITerm SCD]]
+    if {$source ne ""} {
+      dict set next [expr {[string match test_scan_in* $source] ? $source : [$source getName]}] $flop
+    }
+  }
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set flops {}
+    set key "test_scan_in\[$chain\]"
+    while {[dict exists $next $key]} {
+      set flop [dict get $next $key]
+      lappend flops $flop
+      set key [$flop getName]
+    }
+    if {[llength $flops] < 2} {
+      error "scan chain $chain: [llength $flops] flip-flops found"
+    }
+
+    set places {}
+    set members {}
+    set index 0
+    foreach flop $flops {
+      set leaf [leaf_of $flop]
+      dict lappend members $leaf $flop
+      dict lappend places $leaf $index
+      incr index
+    }
+    set groups {}
+    dict for {leaf indices} $places {
+      set sum 0
+      foreach value $indices {
+        incr sum $value
+      }
+      lappend groups [list $leaf [expr {double($sum) / [llength $indices]}]]
+    }
+    set order {}
+    foreach group [lsort -real -index 1 $groups] {
+      lappend order {*}[dict get $members [lindex $group 0]]
+    }
+
+    # The chain must not end on a register that samples an input port
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [samples_port [lindex $order $end]]} {
+      incr end -1
+    }
+    if {$end < [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] \
+        [list [lindex $order $end]]]
+    }
+
+    # The scan-out path's first buffer, fed by the old last flip-flop
+    set out_net [[$block findBTerm "test_scan_out\[$chain\]"] getNet]
+    set out_buffer ""
+    while {1} {
+      set driver ""
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_buffer $driver]} {
+        break
+      }
+      set out_buffer $driver
+      set out_net [[$driver findITerm A] getNet]
+    }
+    if {$out_buffer eq ""} {
+      error "scan chain $chain: no buffer at test_scan_out"
+    }
+
+    set previous [[[lindex $flops 0] findITerm SCD] getNet]
+    foreach flop $order {
+      set iterm [$flop findITerm SCD]
+      set old [$iterm getNet]
+      if {$old ne $previous} {
+        $iterm disconnect
+        $iterm connect $previous
+        remove_dangling $old
+      }
+      set previous [[$flop findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan_q"]
+        [$flop findITerm Q] connect $previous
+      }
+    }
+    set input [$out_buffer findITerm A]
+    set old [$input getNet]
+    if {$old ne $previous} {
+      $input disconnect
+      $input connect $previous
+      remove_dangling $old
+    }
+    puts "scan: chain $chain, [llength $order] flip-flops in [llength $groups] leaf groups"
+  }
 }

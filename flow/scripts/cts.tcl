@@ -48,6 +48,10 @@ report_clock_skew > $build/reports/cts_tree_skew.txt
 # Leaf drivers whose registers arrive early get delay stages up to the 90th
 # percentile.
 balance_leaf_drivers 0.9
+if {$design eq "audio_part"} {
+  source flow/scripts/scan.tcl
+  restitch_scan_chains_by_leaf
+}
 write_db $build/5_1_tree.odb
 estimate_parasitics -placement
 
