@@ -5,8 +5,7 @@ Run R1 left the partition's ``rtl`` check failing on ``rx1_ready`` after
 synthesis folded ``rx_ready[1]`` into ``rx_ready[0]``. We suspected that the
 check's random runs start the two RTL bits at different values, a state that
 reset never produces. To test this we built the smallest design with the same
-merge (``tests/cases/rtl_merged_register``) and traced how the check pairs
-registers on the partition itself.
+merge (``tests/cases/rtl_merged_register``).
 
 The case
 --------
@@ -81,47 +80,23 @@ the 64 runs begins with 200 cycles in reset, with every RTL register that has
 no partner unknown. The state ``rx_ready = 2'b01`` comes from the proof, in
 which a register with no partner may take any value.
 
-We then traced the check's pairing search on the inputs of P3, with logging
-added around the installed command's search from a scratch script outside the
-project. The traced runs gave the same figures as P3 (5,512 registers, 385 and
-18 without a partner). The search that looks for copies of paired registers
-does find ``rx1_ready`` equal to ``rx_ready[0]``, but the check keeps that
-search's guesses only if none of the state encodings that it guessed in the
-same search clashes, and some always do:
-
-============================= ======================= ================================================ ======
-run                           registers without one   encodings that clashed                           kept
-============================= ======================= ================================================ ======
-P3 inputs, RTL as written     403 before, 39 after    ``u_pending.count[0]``, ``count[1]``, four       no
-                                                      ``u_mac`` delays
-P3 inputs, RTL optimised      351 before, 11 after    ``u_mac.result_load``                            no
-R1 trial, RTL as written      414 before, 203 after   ``entry_write``, ``error_count``                 no
-R1 trial, RTL optimised       981 before, 11 after    ``u_mac.result_load``                            no
-============================= ======================= ================================================ ======
-
-The ``count`` encodings clash because the netlist's ``count[1][0]`` bears the
-name of the RTL's group 1 and holds group 4. The copies found in the same
-search, ``rx1_ready`` among them, are dropped with them. A larger trial case
-added eight two-bit counters that ``memory_share`` packs into two words, as
-``u_pending.count``. There the first reading of the RTL dropped its search in
-the same way (encodings ``count[0]`` and ``count[1]``), but the check's
-reading of the RTL through synthesis passes names the packed words as the
-netlist does, so it paired every register and passed.
+The small case does not reproduce the partition's failure, so no case of ours
+shows the command wrong, and the partition's ``rtl`` item stays open without a
+'tool:' reason. What stands in is the lockstep comparison of run R1, in which
+the RTL and both netlists agree on every output over 3.0 million cycles.
 
 Outcome
 -------
 
-The check is right about a merged register and about its random runs. It is
-wrong on the partition because one clashing guess throws away every copy that
-the same search found, so ``rx_ready[1]`` and the logic of parser 1 behind it
-keep no partner. A ``[[retimed]]`` entry cannot answer this, since listing
-``rx_ready`` only removes its pairing by name. The row for ``audio_part:rtl``
-becomes a fault of the command, and the lockstep runs of R1 stand in for it.
+The check handles a merged register on its own, with or without a
+``[[retimed]]`` entry, and its random runs did not run on the partition. What
+makes it fail on the partition is not found. The row for ``audio_part:rtl``
+stays open with the lockstep runs of R1 as the project's evidence that the
+netlists match the RTL.
 
 Not checked
 -----------
 
 The case has no gate-level, coverage or mutant run. The buffered trial and
-the packed-counter trial were run once and are not kept in the case. The
-trace covers the first two readings of each run and not why the 66 parser 1
-points differ.
+the packed-counter trial were run once and are not kept in the case. Why the 66 parser 1
+points differ is not known.
