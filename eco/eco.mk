@@ -55,3 +55,100 @@ eco-cases: $(ECO_SRC)/patched
 	@cp -r $(ECO_SRC)/model $(ECO)/regen/
 	python3 $(ECO)/regen/model/make_cases.py > $(ECO)/make_cases.log
 	diff -r $(ECO_SRC)/tests/cases $(ECO)/regen/tests/cases
+
+# Resynthesis of the patched RTL, as the frozen partition's, for equivalence
+#
+# The copy holds no constraints, so the frozen SDC is given by its own path.
+ECO_SYNTH := $(ECO)/synth
+ECO_SYNTH_ORFS := $(ECO_SYNTH)/orfs/results/ihp-sg13g2/audio_part/base/1_2_yosys.v
+
+.PHONY: eco-synth eco-late-part eco-late-views
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_SRC)/patched flow/audio_part/config.mk constraints/audio_part.func.sdc
+	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)/logs
+	$(call run,eco-synth,$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/audio_part/config.mk \
+	  PROJECT_ROOT=$(CURDIR)/$(ECO_SRC) SDC_FILE=$(CURDIR)/constraints/audio_part.func.sdc \
+	  WORK_HOME=$(CURDIR)/$(ECO_SYNTH)/orfs NUM_CORES=$(NUM_CORES) $(CURDIR)/$(ECO_SYNTH_ORFS),$(ECO_SYNTH)/logs/1_synth.log)
+	@cp $(ECO_SYNTH_ORFS) $@
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+
+# The late ECO on the frozen partition's final database
+#
+# ECO_START may name another start, a copy of an earlier run's final
+# database, with ECO_PART a folder of its own.
+ECO_START ?= $(PART)/6_final.odb
+ECO_PART ?= $(ECO)/audio_part
+ECO_ENV = SRAMS=$(SRAM_1P) BUILD_DIR=$(ECO_PART) DESIGN_NAME=audio_part NUM_CORES=$(NUM_CORES)
+
+$(ECO_PART)/late_eco.inputs: $(ECO_START) eco/late_eco.tcl $(SCRIPTS)/setup.tcl constraints/audio_part.func.sdc FORCE
+	$(stamp)
+
+$(ECO_PART)/6_final.odb: $(ECO_PART)/late_eco.inputs
+	$(call run,eco-late,$(ECO_ENV) ECO_START=$(ECO_START) ECO_DIR=$(ECO_PART) $(OPENROAD) -no_init -no_splash -exit \
+	  eco/late_eco.tcl,$(ECO_PART)/logs/late_eco.log)
+	@cat $(ECO_PART)/reports/late_eco.txt | cut -c1-200
+
+# Parasitics and timing of the start and of the result, each in a session of
+# its own, as the frozen flow's repair rounds extract them
+$(ECO_PART)/reports/start_timing.txt: $(ECO_PART)/late_eco.inputs $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
+	$(call run,eco-late extract start,$(ECO_ENV) ECO_IN=$(ECO_START) ECO_TAG=start $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/extract.tcl,$(ECO_PART)/logs/extract_start.log)
+
+$(ECO_PART)/6_final_slow.spef $(ECO_PART)/6_final_fast.spef $(ECO_PART)/6_final_typ.spef &: $(ECO_PART)/6_final.odb \
+    $(SCRIPTS)/extract.tcl $(SCRIPTS)/parasitics.tcl
+	$(call run,eco-late extract,$(ECO_ENV) ECO_IN=$(ECO_PART)/6_final.odb ECO_TAG=6_final $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/extract.tcl,$(ECO_PART)/logs/extract.log)
+
+# GDS as the frozen flow streams it, with a layer file of the ECO's own
+# folder since klayout finds the LEFs relative to the DEF
+$(ECO_PART)/klayout.lyt: $(ECO_PART)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $@ --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_VIEWS)/lef/$(SRAM_1P).lef --reference-dir $(CURDIR)/$(ECO_PART) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  > $(ECO_PART)/logs/klayout_tech.log
+
+$(ECO_PART)/6_final.gds: $(ECO_PART)/6_final.odb $(ECO_PART)/klayout.lyt
+	$(call run,eco-late gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=audio_part \
+	  -rd in_def=$(ECO_PART)/6_final.def -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_1P).gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_PART)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_PART)/logs/6_gds.log)
+
+eco-late-part: $(ECO_PART)/6_final.gds $(ECO_PART)/6_final_slow.spef $(ECO_PART)/reports/start_timing.txt
+	@for tag in start 6_final; do \
+	  echo "$$tag: $$(grep -E '^(wns_slow|tns_slow|whs_fast|ths_fast)_ns|^electrical' $(ECO_PART)/reports/$${tag}_timing.txt | tr '\n' ' ')"; \
+	done
+
+# Timing views of the ECO partition for the top, one session a corner
+$(ECO_PART)/audio_part.lef $(ECO_PART)/audio_part_slow.lib $(ECO_PART)/audio_part_fast.lib $(ECO_PART)/audio_part_typ.lib &: $(ECO_PART)/6_final_slow.spef $(ECO_PART)/6_final_fast.spef $(ECO_PART)/6_final_typ.spef \
+    $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_outline.tcl constraints/audio_part.func.sdc
+	$(call run,eco-late views slow,$(ECO_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_PART)/logs/views_slow.log)
+	$(call run,eco-late views fast,$(ECO_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_PART)/logs/views_fast.log)
+	$(call run,eco-late views typ,$(ECO_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_PART)/logs/views_typ.log)
+
+eco-late-views: $(ECO_PART)/audio_part.lef
+
+# The top takes the ECO partition as it stands: its own database is the
+# frozen one, and only its GDS is streamed again with the partition's new one
+ECO_TOP := $(ECO)/audio_shuffle
+
+.PHONY: eco-late-top
+
+$(ECO_TOP)/6_final.odb: $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v
+	@mkdir -p $(ECO_TOP)/logs
+	cp $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(ECO_TOP)/
+
+$(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.odb $(ECO_PART)/audio_part.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $@ --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(ECO_PART)/audio_part.lef --reference-dir $(CURDIR)/$(ECO_TOP) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(ECO_TOP)/logs/klayout_tech.log
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/klayout.lyt $(ECO_PART)/6_final.gds
+	$(call run,eco-late gds-top,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=audio_shuffle \
+	  -rd in_def=$(ECO_TOP)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(ECO_PART)/6_final.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_TOP)/logs/6_gds.log)
+
+eco-late-top: $(ECO_TOP)/6_final.gds

@@ -1,0 +1,95 @@
+# Late ECO on the frozen partition: a packet failing its checks writes no history
+include = "signoff/audio_part.limits.toml"
+design = "eco/audio_part_eco.json"
+
+# The patched RTL synthesised as the frozen partition was (make eco-synth),
+# and the frozen final database with the ECO applied (make eco-late-part)
+[files]
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/audio_part/6_final.odb"
+gds = "build/eco/audio_part/6_final.gds"
+
+[frozen]
+start = "build/audio_part/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the late change is an ECO on the routed partition, which four instances at the top share: its outline, pins, macros and every placed cell stay where they are, and only two AND2 cells, a buffer and their nets are added"
+
+# The ECO's own size: one AND2 on each commit slot's write flag and a
+# buffer on their sample_ok branch, and the nets of both commit_take bits,
+# the buffered sample_ok, the branch and the two AND2 outputs
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
+
+# Port budgets of the partition, derived in the func SDC and the plan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[mode]]
+name = "func"
+sdc = ["constraints/audio_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/audio_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the top's sample banks, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# The bank word holds 26 bits in a 32-bit sample bank
+[[allow]]
+what = "constant_output"
+names = ["bank_wdata[26]", "bank_wdata[27]", "bank_wdata[28]", "bank_wdata[29]", "bank_wdata[30]", "bank_wdata[31]"]
+reason = "the bank word is {6'b0, err, v, y} (interface specification, section Filter): bits 31 to 26 are written as 0 by design"
+
+# Registers that synthesis merged, packed, recoded or copied (run R1)
+[[retimed]]
+registers = ["rx_ready", "u_sequencer.stream_tap", "u_sequencer.stream_first", "u_sequencer.stream_last", "u_sequencer.stream_misaligned", "u_sequencer.hist_enable", "u_sequencer.hist_write", "u_sequencer.hist_wdata", "u_sequencer.hist_wmask", "u_sequencer.coef_wdata", "u_sequencer.coef_wmask", "u_mac.gen_lane*.u_lane.partial_low", "u_tracker.error_period"]
+reason = "synthesis merges registers that always hold the same value as another (opt_merge after opt_dff), so these have no partner of their own"
+
+[[retimed]]
+registers = ["u_pending.count", "u_mac.hist_tag_delay", "u_mac.coef_tag_delay", "u_mac.valid_delay", "u_mac.active_delay", "u_mac.tap_delay", "u_mac.first_delay", "u_mac.last_delay", "u_mac.misaligned_delay", "gen_parser*.u_parser.line_start"]
+reason = "unpacked arrays become memories whose constant-address writes memory_share joins into wide words, so the netlist's count[1][0] is group 4 and the RTL's is group 1"
+
+[[retimed]]
+registers = ["gen_parser[1].u_parser.state", "gen_parser[1].u_parser.history_ones"]
+reason = "the parser state is recoded one-hot by the first synth -run :fine, and parser 1 reads the ready bit that synthesis merged"
+
+[[retimed]]
+registers = ["u_sequencer.position"]
+reason = "memory_dff copies position[6:4] into the read address of write_pointer, and the copy loses its names (u_sequencer/_3483_ to _3485_)"
