@@ -60,22 +60,10 @@ proc cone_inputs_on {pin net depth} {
   return $found
 }
 
-# Sample check bit as the sequencer sees it, behind any buffers
+# Sample check bit at its driver in the pending buffer
 set sample_net [find_net sample_ok]
-while {1} {
-  set loads {}
-  foreach iterm [$sample_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set first [lindex $loads 0]
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
-    break
-  }
-  set sample_net [[[$first getInst] findITerm X] getNet]
-}
-puts "eco: sample_ok taken from net [$sample_net getName], driven by [[[net_driver $sample_net] getInst] getName]"
+set sample_driver [[net_driver $sample_net] getInst]
+puts "eco: sample_ok driven by [$sample_driver getName] ([[$sample_driver getMaster] getName])"
 
 # Cells of the start, to tell the added ones and lock the rest
 set before {}
@@ -86,6 +74,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Branch of sample_ok to the new gates
+#
+# sample_ok crosses about a millimetre to the sequencer behind an
+# sg13g2_buf_1, whose slow edge already times the history write data. The
+# new gates take a branch of their own from an sg13g2_buf_4 beside the
+# driver, so the existing net gains one input and the branch a fast edge.
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] u_sequencer/eco_sample_ok]
+set branch_net [odb::dbNet_create $block u_sequencer/eco_sample_ok_net]
+[$branch findITerm A] connect $sample_net
+[$branch findITerm X] connect $branch_net
+lassign [$sample_driver getLocation] x y
+$branch setLocation $x $y
+$branch setPlacementStatus PLACED
+set added [list $branch]
+set touched [list $sample_net $branch_net]
+
 # One AND2 per commit slot
 #
 # The slot's flag register takes commit_take through a gate a level or two
@@ -93,8 +97,6 @@ global_route -start_incremental
 # commit_take and sample_ok, placed beside the gate. Each AND2 drives a
 # single input a few microns away, so the smallest size serves.
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
-set added {}
-set touched {}
 foreach slot {0 1} {
   set flag [[net_driver [find_net "u_sequencer/commit_write_flag\\\[$slot\\\]"]] getInst]
   set take_net [find_net "u_sequencer/commit_take\\\[$slot\\\]"]
@@ -110,7 +112,7 @@ foreach slot {0 1} {
   set out [odb::dbNet_create $block ${name}_net]
   $pin disconnect
   [$and findITerm A] connect $take_net
-  [$and findITerm B] connect $sample_net
+  [$and findITerm B] connect $branch_net
   [$and findITerm X] connect $out
   $pin connect $out
   lassign [$gate getLocation] x y
@@ -120,54 +122,6 @@ foreach slot {0 1} {
   lappend touched $take_net $out
   puts "eco: slot $slot, [$gate getName]/[[$pin getMTerm] getName] ([[$gate getMaster] getName]) in front of\
     [$flag getName]/D now on $name"
-}
-lappend touched $sample_net
-
-# Branch of sample_ok to the new gates
-#
-# The tap net runs from a buffer far off, and its own load times the
-# history write data. When the new gates lie more than 100 um from that
-# load, an sg13g2_buf_2 beside the load drives them, so the tap net gains
-# one input instead of the whole branch.
-set sum_x 0
-set sum_y 0
-foreach and $added {
-  lassign [$and getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set gates_x [expr {$sum_x / [llength $added]}]
-set gates_y [expr {$sum_y / [llength $added]}]
-set nearest {}
-set nearest_distance {}
-foreach iterm [$sample_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [lsearch -exact $added $inst] >= 0} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $gates_x) + abs($y - $gates_y)) / double($dbu)}]
-  if {$nearest_distance eq "" || $distance < $nearest_distance} {
-    set nearest $inst
-    set nearest_distance $distance
-  }
-}
-if {$nearest ne "" && $nearest_distance > 100.0} {
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] u_sequencer/eco_sample_ok]
-  set branch_net [odb::dbNet_create $block u_sequencer/eco_sample_ok_net]
-  [$branch findITerm A] connect $sample_net
-  [$branch findITerm X] connect $branch_net
-  foreach and $added {
-    set input [$and findITerm B]
-    $input disconnect
-    $input connect $branch_net
-  }
-  lassign [$nearest getLocation] x y
-  $branch setLocation $x $y
-  $branch setPlacementStatus PLACED
-  lappend added $branch
-  lappend touched $branch_net
-  puts [format "eco: sample_ok branch buffered beside %s, %.0f um from the new gates" [$nearest getName] $nearest_distance]
 }
 global_connect
 

@@ -16,7 +16,7 @@ reason = "the late change is an ECO on the routed partition, which four instance
 
 # The ECO's own size: one AND2 on each commit slot's write flag and a
 # buffer on their sample_ok branch, and the nets of both commit_take bits,
-# the buffered sample_ok, the branch and the two AND2 outputs
+# sample_ok, the branch and the two AND2 outputs
 [[goal]]
 figure = "cells_added"
 max = 3
