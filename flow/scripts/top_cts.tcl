@@ -9,6 +9,7 @@ read_sdc constraints/$design.func.sdc
 design_rules
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+set_dont_use sg13g2_buf_1
 
 # SRAM clock pins off the tree
 #
@@ -22,6 +23,7 @@ set sram_clocks [detach_sram_clocks $sram_patterns]
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters
 # hold 8 sinks at most.
 source flow/scripts/top_tree.tcl
+split_clock_gates
 estimate_parasitics -placement
 set top_taps [build_top_register_tree]
 set_propagated_clock [all_clocks]
@@ -67,7 +69,7 @@ place_macro_ties
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -72,6 +72,83 @@ proc trunk_region {x} {
   return [expr {max(0, min($::trunk_regions - 1, int($x / $::trunk_width)))}]
 }
 
+# One clock gate a region
+#
+# A gate whose registers lie in several regions of the trunk took its clock
+# from one tap, and the registers in the other regions arrived up to a
+# nanosecond late behind a long gated tree (run T3: the formatters'
+# channel gates set the port skew and the clock slew). Each region's
+# registers get a copy of the gate beside them, on the same clock, enable
+# and test enable nets, so the copy takes the clock from its own region's
+# tap. The copy with the most registers keeps the gate's name.
+proc split_clock_gates {} {
+  set block [ord::get_db_block]
+  set ::trunk_width [expr {[[$block getDieArea] dx] / double($::trunk_regions)}]
+  set copies 0
+  set split 0
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set out [$gate findITerm GCLK]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set regions {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $out} {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend regions [trunk_region $x] [list $x $y $iterm]
+      }
+    }
+    if {[dict size $regions] < 2} {
+      continue
+    }
+    set keep ""
+    dict for {r loads} $regions {
+      if {$keep eq "" || [llength $loads] > [llength [dict get $regions $keep]]} {
+        set keep $r
+      }
+    }
+    dict for {r loads} $regions {
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+      }
+      set x [expr {$sx / [llength $loads]}]
+      set y [expr {$sy / [llength $loads]}]
+      if {$r == $keep} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        continue
+      }
+      set name [$gate getName]_region$r
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$net getName]_region$r]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $loads {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr split
+  }
+  global_connect
+  detailed_placement
+  puts "clock: $split clock gates over several regions, $copies copies, one a region"
+}
+
 # Builds the trunk and the local trees; returns the taps
 proc build_top_register_tree {} {
   set block [ord::get_db_block]
@@ -148,19 +225,18 @@ proc build_top_register_tree {} {
   local_trees $names
 
   # The tree builder may clone a clock gate whose registers lie far apart,
-  # and the clone's net, not on its list, gets no tree. A second run of the
-  # tree builder in the session stops at its characterization (CTS-0065),
-  # so such a net gets a plain tree here: leaf buffers over runs of eight
-  # sinks in x order, and levels above them the same way.
-  foreach inst [$block getInsts] {
-    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+  # and the clone's net, not on its list, gets no tree; in run T3 one of
+  # its own root buffers also kept 16 loads. A second run of the tree
+  # builder in the session stops at its characterization (CTS-0065), so
+  # every clock net left with more than eight loads gets a plain tree
+  # here: leaf buffers over runs of eight sinks in x order, and levels
+  # above them the same way.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
       continue
     }
-    set out [$inst findITerm GCLK]
-    if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 9} {
-      puts "clock: [[$out getNet] getName] has [expr {[llength [[$out getNet] getITerms]] - 1}] loads and no tree"
-      plain_tree [$out getNet]
-    }
+    puts "clock: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads"
+    plain_tree $net
   }
   return $taps
 }
