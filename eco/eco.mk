@@ -81,8 +81,17 @@ ECO_START ?= $(PART)/6_final.odb
 ECO_PART ?= $(ECO)/audio_part
 ECO_ENV = SRAMS=$(SRAM_1P) BUILD_DIR=$(ECO_PART) DESIGN_NAME=audio_part NUM_CORES=$(NUM_CORES)
 
-$(ECO_PART)/late_eco.inputs: $(ECO_START) eco/late_eco.tcl $(SCRIPTS)/setup.tcl constraints/audio_part.func.sdc FORCE
-	$(stamp)
+# The frozen databases are read, never named as prerequisites: make would
+# otherwise rebuild the frozen flow's stages whenever their scripts change.
+define frozen_stamp
+@test -f $(1) || { echo "no frozen database $(1)"; exit 1; }
+@mkdir -p $(dir $@) $(dir $@)logs
+@{ echo "$(TOOLS)"; cat $(1) $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(ECO_PART)/late_eco.inputs: eco/late_eco.tcl $(SCRIPTS)/setup.tcl constraints/audio_part.func.sdc FORCE
+	$(call frozen_stamp,$(ECO_START))
 
 $(ECO_PART)/6_final.odb: $(ECO_PART)/late_eco.inputs
 	$(call run,eco-late,$(ECO_ENV) ECO_START=$(ECO_START) ECO_DIR=$(ECO_PART) $(OPENROAD) -no_init -no_splash -exit \
@@ -134,8 +143,10 @@ ECO_TOP := $(ECO)/audio_shuffle
 
 .PHONY: eco-late-top
 
-$(ECO_TOP)/6_final.odb: $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v
-	@mkdir -p $(ECO_TOP)/logs
+$(ECO_TOP)/copy.inputs: FORCE
+	$(call frozen_stamp,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v)
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/copy.inputs
 	cp $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(ECO_TOP)/
 
 $(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.odb $(ECO_PART)/audio_part.lef
