@@ -25,6 +25,11 @@ T3    70232d2    audio_shuffle  clock tree            +0.059    0.000     +0.060
 T3    70232d2    audio_shuffle  global route          +0.005    0.000     +0.053     240      -     11.701
 T3    70232d2    audio_shuffle  final (flow RC)       -0.432    -0.697    +0.039     -        -     11.701
 T3    70232d2    audio_shuffle  sign-off              -0.923    -13.73    +0.027     -        -     11.701
+P4    70232d2    audio_part     clock tree            -0.022    -0.022    +0.066     -        -     2.349
+P4    70232d2    audio_part     global route          +0.020    0.000     +0.053     0        -     2.349
+P4    70232d2    audio_part     final (sign-off RC)   +0.119    0.000     +0.040     -        -     2.349
+P5    70232d2    audio_part     clock tree            +0.050    0.000     +0.073     -        -     2.349
+P5    70232d2    audio_part     global route          +0.028    0.000     +0.024     0        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -44,3 +49,9 @@ Records:
   first full sign-off run.
 * :doc:`t3_top_signoff`: the top's own clock trunk, routing, GDS, views and
   the first full sign-off run.
+* :doc:`r1_rtl_check`: the partition's rtl check against lockstep runs of the
+  RTL and both netlists; registers that synthesis merged, packed or recoded.
+* :doc:`r2_rtl_merge_case`: a two-register merge case for the rtl check.
+* :doc:`p4_part_tree`: the partition's clock tree to a plan, the flow's
+  parasitics at the sign-off's corners, the ECO in rounds, and P5's gate feed
+  and scan order.

@@ -113,8 +113,7 @@ proc connect_macro_clock {iterm wanted taps} {
   }
 
   set macro [$iterm getInst]
-  set prefix [expr {[[$macro getMaster] isBlock] ? "sram_clock" : "gate_clock"}]
-  set name ${prefix}_[string map {/ _} [$macro getName]]_[[$iterm getMTerm] getName]
+  set name sram_clock_[string map {/ _} [$macro getName]]_[[$iterm getMTerm] getName]
   set buffer [$block findInst $name]
   if {$buffer eq "NULL"} {
     set box [$macro getBBox]
@@ -518,43 +517,101 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Hang the detached clock pins of the gates on the register tree so that
-# their registers arrive with the rest: first by an estimate of the gated
-# tree's delay (ns, slow corner), then each branch's delay stage picked
-# on the registers' own mean arrival
-proc hang_clock_gates {detached advance} {
-  set mean [mean_register_arrival slow]
-  set taps [tree_taps]
-  set stages {}
-  foreach pair $detached {
-    lassign $pair iterm net
-    lappend stages [connect_macro_clock $iterm [expr {$mean - $advance}] $taps]
+# Mean slow-corner arrival (ns) of the registers behind a gate
+proc gated_mean {gate} {
+  set sum 0.0
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  foreach sink $sinks {
+    set sum [expr {$sum + [pin_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slow]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
 
-    # A tap keeps Liberty's fanout limit of 8
-    set taps [lmap tap $taps {
-      if {[llength [[[[lindex $tap 0] findITerm X] getNet] getITerms]] > 8} continue
-      set tap
-    }]
+# Feed the detached clock pins of the gates from the clock port through a
+# tree of their own: groups of eight gates by bisection on a sg13g2_buf_8
+# each, under one sg13g2_buf_16. The gated registers then arrive early, and
+# each gate gets delay cells at its clock pin until its registers meet the
+# mean register arrival.
+proc feed_clock_gates {detached} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set points {}
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set groups [bisect_points $points 8]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] gate_feed_root]
+  set root_net [odb::dbNet_create $block gate_feed_root_net]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  set sx 0
+  set sy 0
+  set index 0
+  foreach group $groups {
+    set gx 0
+    set gy 0
+    foreach point $group {
+      set gx [expr {$gx + [lindex $point 0]}]
+      set gy [expr {$gy + [lindex $point 1]}]
+    }
+    set gx [expr {$gx / [llength $group]}]
+    set gy [expr {$gy / [llength $group]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] gate_feed_$index]
+    set net [odb::dbNet_create $block gate_feed_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    foreach point $group {
+      [lindex $point 2] connect $net
+    }
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+    set sx [expr {$sx + $gx}]
+    set sy [expr {$sy + $gy}]
+    incr index
+  }
+  $root setLocation [expr {$sx / $index}] [expr {$sy / $index}]
+  $root setPlacementStatus PLACED
+  detailed_placement
+  puts "clock: [llength $detached] gates fed through $index buffers"
+
+  set masters {{0.60 sg13g2_dlygate4sd3_1} {0.38 sg13g2_dlygate4sd2_1} {0.22 sg13g2_dlygate4sd1_1} {0.09 sg13g2_buf_2}}
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_register_arrival slow]
+    set stages 0
+    foreach pair $detached {
+      set gate [[lindex $pair 0] getInst]
+      set need [expr {$mean - [gated_mean $gate]}]
+      set index 0
+      while {$need > 0.05 && $index < 6} {
+        foreach pair $masters {
+          lassign $pair delay master
+          if {$delay <= $need + 0.02} {
+            break
+          }
+        }
+        incr index
+        insert_pin_stage $gate CLK [string map {/ _} [$gate getName]]_feed_${round}_$index $master
+        set need [expr {$need - $delay}]
+        incr stages
+      }
+    }
+    puts [format "clock: round %d, mean register arrival %.3f ns, %d delay cells at gate clock pins" $round $mean $stages]
+    if {$stages == 0} {
+      break
+    }
   }
   detailed_placement
   estimate_parasitics -placement
-
   set mean [mean_register_arrival slow]
-  set wanted {}
   foreach pair $detached {
-    lassign $pair iterm net
-    set gate [$iterm getInst]
-    set sum 0.0
-    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-    foreach sink $sinks {
-      set sum [expr {$sum + [pin_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slow]}]
-    }
-    set late [expr {$sum / [llength $sinks] - $mean}]
-    set pin [get_pins [$gate getName]/CLK]
-    dict set wanted $iterm [expr {[pin_arrival $pin slow] - $late}]
-    puts [format "clock: %s registers %+.3f ns from the mean" [$gate getName] $late]
+    set gate [[lindex $pair 0] getInst]
+    puts [format "clock: %s registers %+.3f ns from the mean" [$gate getName] [expr {[gated_mean $gate] - $mean}]]
   }
-  return [sweep_delay_stages $detached $stages $wanted]
 }
 
 # Mean slow-corner arrival (ns) of the registers behind each cell that

@@ -39,8 +39,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# Gates on the register tree, about 1.0 ns of gated tree ahead of the mean
-hang_clock_gates $gate_clocks 1.0
+# Gates fed from the port and delayed to the mean register arrival
+feed_clock_gates $gate_clocks
 report_clock_skew > $build/reports/cts_tree_skew.txt
 
 # Leaf balance
