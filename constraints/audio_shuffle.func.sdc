@@ -34,6 +34,11 @@ set_output_delay {*}$outside -max 3.9 $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
 
 # West control and status streams, reset and scan
+#
+# With test_scan_en at 0 no top register shifts, but the partitions' timing
+# views keep their scan arcs, so test_scan_in into u_part* is timed here as
+# in shift, against the same west budget. It stays a timed path: the top
+# carries it on its planned repeaters rather than on an exception.
 set west_inputs [get_ports {ctl_data[*] ctl_valid sts_ready rst_n test_scan_en test_scan_in[*]}]
 set west_outputs [get_ports {ctl_ready sts_data[*] sts_valid test_scan_out[*]}]
 set_input_delay {*}$outside -max 4.3 $west_inputs

@@ -14,6 +14,7 @@ read_sdc constraints/$design.func.sdc
 design_rules
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+set_dont_use sg13g2_buf_1
 set_propagated_clock [all_clocks]
 free_scan_enable
 
@@ -51,7 +52,7 @@ detailed_placement
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $build/reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
@@ -61,7 +62,7 @@ global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_f
 # repair runs again and setup repair once more after it
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}[lrange $congestion 2 end] -congestion_report_file $build/reports/grt_congestion_repair_final.rpt

@@ -16,8 +16,16 @@ set held [hold_read_capture {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
 # Port buffers stay at their pins, or the placer drags them towards the logic
 lappend held {*}[hold_port_buffers]
 
-# Global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Global placement, the crossbar guided to its streams and banks
+#
+# With the fences, the placer's timing-driven passes stop on a crossbar net
+# (RSZ-2008, wire step options empty), kept or virtual alike, so this
+# placement is driven by wirelength and routability alone, and repair
+# below takes the timing.
+source flow/scripts/top_guides.tcl
+crossbar_guides
+global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+drop_guides
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -43,6 +51,14 @@ foreach chain $chains {
 }
 close $report
 
+# Repeaters on the long nets
+#
+# From here on repair takes no sg13g2_buf_1, which drove a long top wire at
+# several ns of slew once routed.
+set_dont_use sg13g2_buf_1
+source flow/scripts/top_repeaters.tcl
+plan_repeaters
+
 # Electrical repair, then legal placement
 #
 # repair_design leaves a net under case analysis alone, and the scan enable
@@ -58,7 +74,7 @@ detailed_placement
 # repair after it.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 check_placement -verbose
