@@ -84,7 +84,7 @@ ECO_ENV = SRAMS=$(SRAM_1P) BUILD_DIR=$(ECO_PART) DESIGN_NAME=audio_part NUM_CORE
 # The frozen databases are read, never named as prerequisites: make would
 # otherwise rebuild the frozen flow's stages whenever their scripts change.
 define frozen_stamp
-@test -f $(1) || { echo "no frozen database $(1)"; exit 1; }
+@for file in $(1); do test -f $$file || { echo "no frozen database $$file"; exit 1; }; done
 @mkdir -p $(dir $@) $(dir $@)logs
 @{ echo "$(TOOLS)"; cat $(1) $(filter-out FORCE,$^); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -15,15 +15,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the late change is an ECO on the routed partition, which four instances at the top share: its outline, pins, macros and every placed cell stay where they are, and only two AND2 cells, a buffer and their nets are added"
 
 # The ECO's own size: one AND2 on each commit slot's write flag and a
-# buffer on their sample_ok branch, and the nets of both commit_take bits,
-# sample_ok, the branch and the two AND2 outputs
+# buffer on their sample_ok branch. Six nets change (both commit_take bits,
+# sample_ok, the branch and the two AND2 outputs), and the detailed router
+# may move a few neighbours' wires to clear them, so up to four more count.
 [[goal]]
 figure = "cells_added"
 max = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 10
 
 # Port budgets of the partition, derived in the func SDC and the plan
 [[timing.port]]
