@@ -41,7 +41,7 @@ if {[check_antennas]} {
   repair_antennas
 }
 repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.04 -allow_setup_violations
 report_stage_timing ${tag}_repaired
 
