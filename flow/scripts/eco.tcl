@@ -27,6 +27,14 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 # Parasitics of the routed wires, by corner
 read_corner_spefs $build/$tag
 
+# The port delays count from the register nearest the mean clock arrival,
+# which is picked when the SDC is read, so it is read again on the
+# extracted parasitics, as the sign-off reads it
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+design_rules
+free_scan_enable
+
 # Every cell as it stands, to find what the repair touched
 set block [ord::get_db_block]
 set before {}

@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 
 write_corner_spefs $build/$tag
 read_corner_spefs $build/$tag
+
+# The port delays count from the register nearest the mean clock arrival,
+# which is picked when the SDC is read, so it is read again on the
+# extracted parasitics, as the sign-off reads it
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+design_rules
 report_stage_timing $tag
 
 set report [open $build/reports/${tag}_timing.txt a]

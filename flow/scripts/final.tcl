@@ -21,6 +21,12 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $buil
 write_corner_spefs $build/6_final
 read_corner_spefs $build/6_final
 
+# The port delays count from the register nearest the mean clock arrival,
+# which is picked when the SDC is read, so it is read again on the
+# extracted parasitics, as the sign-off reads it
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+
 report_stage_timing final
 
 # Slack of the worst endpoints, to hold against the sign-off's
