@@ -155,6 +155,86 @@ sg13g2_buf_2 and 72 sg13g2_dlygate4sd1_1 of leaf balance among them), and
 
 Picture: ``flow/scripts/layout_png.py`` on ``6_final.def``.
 
+Sign-off
+--------
+
+``signoff run signoff/audio_part.toml`` with every check but ``drc``
+(``--only``, out folder ``build/signoff/p4_part``), since the top's DRC held
+most of the machine's memory; 1,150 s::
+
+    SIGNOFF FAIL audio_part (not signed off): 24 passed; failed: slack, clocks, record; open: rtl, electrical; not applicable: frozen, rebuilt, levels, faults; not run: drc
+
+Setup and hold pass in both modes at every corner, and so do the clock
+checks: ``slack`` and ``clocks`` failed only on their pending rows of P3,
+which are now removed. ``electrical`` is left with the two clock fanouts
+above. ``record`` fails because the figures moved from those recorded for P3
+(cell area, power, setup slack, wire length); they are recorded again once
+the partition's database is settled. Equivalence, gate-level runs, LVS,
+routing, antennas, power and IR drop pass. DRC was not run on P4.
+
+================================== ============== ==============
+figure (sign-off)                  P3             P4
+================================== ============== ==============
+setup slack, slow / typ / fast     -3.243 ns      +0.034 / +0.719 / +1.077 ns
+hold slack, fast                   +0.035 ns      +0.040 ns
+power (typical, workload)          42.6 mW        32.6 mW
+clock power                        23.2 mW        13.5 mW
+clock slew at typical, worst       179 ps         95 ps
+port skew                          --             0.189 ns
+clock skew (sign-off's measure)    --             0.639 ns
+IR drop                            0.072%         0.050% (0.61 mV)
+utilisation (sign-off's measure)   71.2%          64.7%
+wire length                        4,289 mm       3,415 mm
+bench under the tool               42 to 44 s     26.8 s
+================================== ============== ==============
+
+The project's clock figures on the routed partition (``make
+clock-figures-part``, on the nominal SPEF) read 60.7% utilization,
+register arrivals 2.144 to 2.795 ns slow (skew 0.651 ns) and 0.967 to
+1.190 ns fast, and an SRAM advance of 0.838 ns slow, which fails the 0.87 ns
+of the plan: ``u_hist0``'s branch found no early tap.
+
+The flow's final report read +0.119 ns, the sign-off +0.034 ns. The
+difference sits on the port paths alone, a constant 0.084 ns::
+
+    ========================================================== ========= ========= =========
+    endpoint                                                    sign-off      flow      diff
+    ========================================================== ========= ========= =========
+    u_pending/gen_group[5].gen_entry[4].stored[22]$_DFF_P_/SCD     0.034     0.119    +0.084  over
+    u_mac/result_sample[69]$_DFFE_PP_/SCD                          0.117     0.202    +0.084  over
+    u_pending/gen_group[0].gen_entry[1].stored[15]$_DFF_P_/SCD     0.200     0.284    +0.084  over
+    u_sequencer/hist_wdata[40]$_SDFFE_PP0P_/D                      0.267     0.267    -0.000
+    u_sequencer/hist_wdata[44]$_SDFFE_PP0P_/D                      0.270     0.270    +0.000
+    house_slot_captured[0]$_DFF_P_/SCD                             0.373     0.457    +0.084  over
+    u_sequencer/hist_wdata[101]$_SDFFE_PP0P_/D                     0.455     0.455    +0.000
+    u_sequencer/hist_wdata[39]$_SDFFE_PP0P_/D                      0.463     0.463    -0.000
+    u_mac/coef_next[1][10]$_DFFE_PP_/D                             0.537     0.537    -0.000
+    u_mac/coef_next[1][6]$_DFFE_PP_/D                              0.541     0.541    +0.000
+    ========================================================== ========= ========= =========
+    FAIL: 6 of 10 setup endpoints within 0.05 ns
+
+The port delays count from the register nearest the mean clock arrival
+(``at_mean_arrival``), which is picked when the SDC is read. The flow read
+its SDC before the SPEFs, so it picked another register. Read again after
+the SPEFs (commit 8e7ea81), the flow matches the sign-off on the same
+database::
+
+    ========================================================== ========= ========= =========
+    endpoint                                                    sign-off      flow      diff
+    ========================================================== ========= ========= =========
+    u_pending/gen_group[5].gen_entry[4].stored[22]$_DFF_P_/SCD     0.034     0.034    -0.001
+    u_mac/result_sample[69]$_DFFE_PP_/SCD                          0.117     0.117    -0.001
+    u_pending/gen_group[0].gen_entry[1].stored[15]$_DFF_P_/SCD     0.200     0.199    -0.001
+    u_sequencer/hist_wdata[40]$_SDFFE_PP0P_/D                      0.267     0.267    -0.000
+    u_sequencer/hist_wdata[44]$_SDFFE_PP0P_/D                      0.270     0.270    +0.000
+    house_slot_captured[0]$_DFF_P_/SCD                             0.373     0.372    -0.001
+    u_sequencer/hist_wdata[101]$_SDFFE_PP0P_/D                     0.455     0.455    +0.000
+    u_sequencer/hist_wdata[39]$_SDFFE_PP0P_/D                      0.463     0.463    -0.000
+    u_mac/coef_next[1][10]$_DFFE_PP_/D                             0.537     0.537    -0.000
+    u_mac/coef_next[1][6]$_DFFE_PP_/D                              0.541     0.541    +0.000
+    ========================================================== ========= ========= =========
+    PASS: 10 of 10 setup endpoints within 0.05 ns
+
 Run P5: the gates on a feed tree, scan chains in leaf order
 ------------------------------------------------------------
 
