@@ -8,6 +8,13 @@ any of the 128 slots of eight rebuilt output streams. The top level
 `audio_shuffle` holds four copies of the hardened partition `audio_part` and four
 two-port sample banks.
 
+![audio_shuffle, the GDS of run T3](runs/img/audio_shuffle_t3_gds.png)
+
+*The top's GDS of run T3 with every cell drawn (`flow/scripts/gds_png.py`):
+the four partitions side by side, each with its history memories at its west
+and east edges and its coefficient memory along its south edge, the four
+sample banks in the band along the north edge, the power grid over all.*
+
 ![audio_part after clock tree synthesis](runs/img/audio_part_cts_small.png)
 
 *`audio_part` after clock tree synthesis (run P2): `u_hist0` and `u_hist1`
