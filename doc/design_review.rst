@@ -133,8 +133,13 @@ and "flow run" means the implementation run that measures the figure.
      - Each commit slot has its own write flag. Its ring position is the pointer
        plus the earlier flagged slots, and the sample is driven on both data
        halves with the mask choosing one. The change is one gate per slot.
-     - bad_packets, on the frozen design and the ECO
-     - bench passed (B1); late-change run not yet written
+     - bad_packets on the frozen design; failed_hold on the ECO
+     - bench passed (B1), but bad_packets commits its failing packets only
+       at the last two pulses, so their effect never reaches the outputs;
+       the ECO's directed case failed_hold passes on the patched RTL and
+       fails on the frozen RTL (``make eco-bench``, ``make eco-bench-frozen``);
+       the ECO's three cells went in on P4 without moving a cell (frozen
+       check passed); equivalence of the ECO not yet run
    * - R11
      - ``u_coef`` is 784 um wide but the band between the history memories was
        about 500 um. 124 of its pins lay under the history memories, up to

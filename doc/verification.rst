@@ -215,7 +215,9 @@ register, so the bench compares the data of every read.
        lock in every partition (two with a corrupted clock-phase word), a group
        in every partition that loses twelve packets, unlocks and locks again
        over a filled history, V bits set, an audio DID with a wrong DC, foreign
-       packets, a command cut short and reads of unused addresses.
+       packets, a command cut short and reads of unused addresses. Its
+       failing packets are committed only at the last two pulses, so it
+       does not show their effect at the outputs.
      - R10, S3
    * - interp_edge
      - 126,000
