@@ -194,6 +194,9 @@ register arrivals 2.144 to 2.795 ns slow (skew 0.651 ns) and 0.967 to
 1.190 ns fast, and an SRAM advance of 0.838 ns slow, which fails the 0.87 ns
 of the plan: ``u_hist0``'s branch found no early tap.
 
+``make scan-shift-part`` on P4's final netlist: PASS, 9,200 of 9,200
+flip-flops on four chains of 2,300, 492 s.
+
 The flow's final report read +0.119 ns, the sign-off +0.034 ns. The
 difference sits on the port paths alone, a constant 0.084 ns::
 
