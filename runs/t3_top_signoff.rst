@@ -180,3 +180,28 @@ What would be tried next
   those clock gates a copy for each region of the trunk.
 * The crossbar's overflow near the die centre: spread the crossbar's cells
   or move ``u_bank1`` east.
+
+DRC rerun
+---------
+
+``signoff run signoff/audio_shuffle.toml --only drc --out
+build/signoff/t3_drc`` ran again on T3's GDS, for 3 h 13 min (11,558 s wall,
+32,000 s of CPU). The machine's used memory peaked at 48 GB (sampled every
+20 s) and the largest KLayout process at 18.6 GB. The partition's runs of P4
+and P5 shared the machine, and the kernel's out-of-memory killer again
+stopped one deck (``extra0``), so the run has no complete rule verdict::
+
+    OPEN  drc          2 of 3 items passed, 11555 s
+            error run: klayout exited with -9: no output; see .../drc/extra0.log
+
+The decks that finished found no marker but in the back-end deck, which
+holds 12,288 markers of ``metal1_pin_Offgrid``. Every one lies inside one of
+the partitions' SRAMs (their boxes taken from the partition's DEF and the
+SRAM's LEF). The kit's own GDS of RM_IHPSG13_1P_512x64_c2_bm_bist has 795 of
+its 22,949 Metal1 pin shapes off the 5 nm grid (read with KLayout), and so
+does the bank's RM_IHPSG13_2P_512x32_c2_bm_bist (518 of 33,280). The check
+takes the banks, which the top places itself, as black boxes, and the
+partition's SRAMs the same way in the partition's own run (DRC 0 in P3), but
+at the top it reads the partition's GDS with the SRAMs inside it. The row
+``audio_shuffle:drc`` says so. The top's DRC must run with nothing else large
+on the machine.
