@@ -273,5 +273,19 @@ no early tap (advance 0.57 ns slow, 0.25 ns fast, against about 0.9 and
 0.4); the other memories hang 0.91 and 0.93 ns ahead.
 
 P5's global route: no overflow (Metal2 68.0%, Metal3 49.4%), WNS +0.028 ns
-and hold +0.024 ns after repair, in 527 s. At the time of this record P5 was
-being routed.
+and hold +0.024 ns after repair, in 527 s. Detailed routing took 2,673 s
+with the machine shared. On the extracted parasitics P5 is worse than P4::
+
+    eco-part round 0: setup WNS -1.129 ns, TNS -9.373 ns, hold WNS -0.005 ns, 122 electrical misses (extracted, slow and fast)
+    eco-part round 1: setup WNS -1.097 ns, TNS -1.687 ns, hold WNS 0.041 ns, 51 electrical misses (extracted, slow and fast)
+
+The worst path is again ``u_pending/sample_select`` to
+``u_sequencer/hist_wdata``, now through the same sg13g2_nand4_1
+(``u_pending/_13104_``) that P3's record names, which drives 0.18 pF of
+wire across to ``u_sequencer`` at 3.19 ns of slew and 2.6 ns of delay; the
+repair sizes nothing on it. Many new slew misses sit on scan inputs: in leaf
+order a chain hops between leaves whose registers lie up to 250 um apart.
+The select path needs its fix at the cause (the two units' placement, or a
+register stage or copied select registers in the RTL), and the leaf order
+wants a bound on the length of each hop. P4 stays the
+partition's best database.
