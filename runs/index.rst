@@ -31,6 +31,7 @@ P4    70232d2    audio_part     final (sign-off RC)   +0.119    0.000     +0.040
 P5    70232d2    audio_part     clock tree            +0.050    0.000     +0.073     -        -     2.349
 P5    70232d2    audio_part     global route          +0.028    0.000     +0.024     0        -     2.349
 P5    70232d2    audio_part     routed (sign-off RC)  -1.129    -9.373    -0.005     -        -     2.349
+P5    70232d2    audio_part     final (sign-off RC)   +0.067    0.000     +0.042     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:

@@ -279,13 +279,22 @@ with the machine shared. On the extracted parasitics P5 is worse than P4::
     eco-part round 0: setup WNS -1.129 ns, TNS -9.373 ns, hold WNS -0.005 ns, 122 electrical misses (extracted, slow and fast)
     eco-part round 1: setup WNS -1.097 ns, TNS -1.687 ns, hold WNS 0.041 ns, 51 electrical misses (extracted, slow and fast)
 
-The worst path is again ``u_pending/sample_select`` to
+    eco-part round 2: setup WNS -0.139 ns, TNS -0.139 ns, hold WNS 0.042 ns, 50 electrical misses (extracted, slow and fast)
+    eco-part round 3: setup WNS 0.067 ns, TNS 0.000 ns, hold WNS 0.042 ns, 43 electrical misses (extracted, slow and fast)
+
+The third round, the last the loop allows, reached +0.067 ns (final report,
+with the SDC read again on the SPEFs) and hold +0.042 ns, with 189 hold
+buffers (116 on scan inputs) and 3,593 clock cells in 59,351 um2; 43 slew
+misses are left, most on leaf-order scan hops. P5 has had no sign-off run.
+
+Before that repair, the worst path was again ``u_pending/sample_select`` to
 ``u_sequencer/hist_wdata``, now through the same sg13g2_nand4_1
 (``u_pending/_13104_``) that P3's record names, which drives 0.18 pF of
 wire across to ``u_sequencer`` at 3.19 ns of slew and 2.6 ns of delay; the
 repair sizes nothing on it. Many new slew misses sit on scan inputs: in leaf
 order a chain hops between leaves whose registers lie up to 250 um apart.
-The select path needs its fix at the cause (the two units' placement, or a
+The first round could not repair it; the later ones did. The select path
+still needs its fix at the cause (the two units' placement, or a
 register stage or copied select registers in the RTL), and the leaf order
-wants a bound on the length of each hop. P4 stays the
-partition's best database.
+wants a bound on the length of each hop. P4, with no
+slew miss, stays the partition's best database for now.
