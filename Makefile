@@ -254,7 +254,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 
 # Top global placement
 $(TOP)/4_place.inputs: $(TOP)/2_floorplan.odb $(IMPL)/audio_part_slow.lib $(IMPL)/audio_part_fast.lib \
-                       $(SCRIPTS)/setup.tcl $(SCRIPTS)/top_place.tcl $(SCRIPTS)/top_guides.tcl $(SCRIPTS)/top_repeaters.tcl \
+                       $(SCRIPTS)/setup.tcl $(SCRIPTS)/top_place.tcl $(SCRIPTS)/top_repeaters.tcl \
                        $(SCRIPTS)/scan.tcl constraints/audio_shuffle.func.sdc FORCE
 	$(stamp)
 

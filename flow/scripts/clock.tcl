@@ -691,8 +691,8 @@ proc balance_leaf_drivers {percentile} {
 # a chain often hang on different leaves, whose arrivals differ by up to the
 # skew, so most hold buffers served scan inputs. Each chain keeps its
 # flip-flops and its path through the partition, but the flip-flops of one
-# leaf now follow each other, in the order of their mean place on the old
-# chain, so a chain changes leaf about once per leaf.
+# leaf now follow each other, taken in where the old chain first meets the
+# leaf, so a chain changes leaf about once per leaf and its hops stay short.
 
 # Buffers and delay cells
 proc is_buffer {inst} {
@@ -739,6 +739,11 @@ proc remove_dangling {net} {
   }
 }
 
+proc flop_xy {flop} {
+  set box [$flop getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc leaf_of {flop} {
   foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -769,26 +774,63 @@ proc restitch_scan_chains_by_leaf {} {
       error "scan chain $chain: [llength $flops] flip-flops found"
     }
 
-    set places {}
+    # Each leaf's flip-flops of this chain join it where the old chain
+    # first meets the leaf, nearest first from the chain's end, and the
+    # chain then goes on from the next flip-flop of the old order not yet
+    # taken. A hop is then at most about 200 um longer than the old chain's
+    # hop (run P5 ordered whole leaves by their mean place on the old chain,
+    # and one hop in five was over 150 um)
     set members {}
-    set index 0
     foreach flop $flops {
-      set leaf [leaf_of $flop]
-      dict lappend members $leaf $flop
-      dict lappend places $leaf $index
-      incr index
+      dict lappend members [leaf_of $flop] $flop
     }
-    set groups {}
-    dict for {leaf indices} $places {
-      set sum 0
-      foreach value $indices {
-        incr sum $value
-      }
-      lappend groups [list $leaf [expr {double($sum) / [llength $indices]}]]
-    }
+    set taken {}
     set order {}
-    foreach group [lsort -real -index 1 $groups] {
-      lappend order {*}[dict get $members [lindex $group 0]]
+    set groups {}
+    set reach [expr {round(100 * [$block getDbUnitsPerMicron])}]
+    foreach flop $flops {
+      if {[dict exists $taken $flop]} {
+        continue
+      }
+      set leaf [leaf_of $flop]
+      lappend groups $leaf
+      # A gated leaf's registers can lie hundreds of um apart: only those
+      # near this flip-flop join here, the others where the old chain
+      # meets them
+      set met [flop_xy $flop]
+      set rest {}
+      foreach other [dict get $members $leaf] {
+        set xy [flop_xy $other]
+        if {![dict exists $taken $other] && \
+            abs([lindex $xy 0] - [lindex $met 0]) + abs([lindex $xy 1] - [lindex $met 1]) <= $reach} {
+          lappend rest $other
+        }
+      }
+      # From the chain's end, or from this flip-flop on the first leaf
+      if {[llength $order]} {
+        set here [flop_xy [lindex $order end]]
+      } else {
+        set here $met
+      }
+      while {[llength $rest]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach other $rest {
+          set xy [flop_xy $other]
+          set distance [expr {abs([lindex $xy 0] - [lindex $here 0]) + abs([lindex $xy 1] - [lindex $here 1])}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set pick [lindex $rest $best]
+        set rest [lreplace $rest $best $best]
+        lappend order $pick
+        dict set taken $pick 1
+        set here [flop_xy $pick]
+      }
     }
 
     # The chain must not end on a register that samples an input port
@@ -843,6 +885,18 @@ proc restitch_scan_chains_by_leaf {} {
       $input connect $previous
       remove_dangling $old
     }
-    puts "scan: chain $chain, [llength $order] flip-flops in [llength $groups] leaf groups"
+    set longest 0
+    set over 0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set a [flop_xy [lindex $order [expr {$i - 1}]]]
+      set b [flop_xy [lindex $order $i]]
+      set hop [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+      set longest [expr {max($longest, $hop)}]
+      if {$hop > 150} {
+        incr over
+      }
+    }
+    puts [format "scan: chain %d, %d flip-flops in %d leaf groups, longest hop %.1f um, %d hops over 150 um" \
+      $chain [llength $order] [llength $groups] $longest $over]
   }
 }

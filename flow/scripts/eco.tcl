@@ -48,7 +48,11 @@ global_route -start_incremental
 if {[check_antennas]} {
   repair_antennas
 }
-repair_design
+# The repair sizes on its own estimates of the changed wires, which read
+# low: after three rounds of run P5, 15 pins still stood up to 15% over
+# their slew limit and 27% over their capacitance limit on the extracted
+# wires, so the repair aims 20% under both
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.04 -allow_setup_violations
 report_stage_timing ${tag}_repaired

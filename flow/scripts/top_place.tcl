@@ -16,16 +16,14 @@ set held [hold_read_capture {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
 # Port buffers stay at their pins, or the placer drags them towards the logic
 lappend held {*}[hold_port_buffers]
 
-# Global placement, the crossbar guided to its streams and banks
+# Global placement
 #
-# With the fences, the placer's timing-driven passes stop on a crossbar net
-# (RSZ-2008, wire step options empty), kept or virtual alike, so this
-# placement is driven by wirelength and routability alone, and repair
-# below takes the timing.
-source flow/scripts/top_guides.tcl
-crossbar_guides
-global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-drop_guides
+# Run T4 tried two ways of spreading the slot crossbar away from u_bank1,
+# judged by global routing (three congestion iterations) after the clock
+# tree: fences by stream and bank for global placement left 122,865
+# overflows and 2.1 times the wirelength, and three sites of padding on
+# every crossbar cell 1,119; this plain placement left 534.
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
