@@ -33,15 +33,16 @@ figure() {
   echo "$value"
 }
 
-# A round gains when its worst setup slack is 5 ps better, or its total
-# 2% better with the worst no more than 5 ps worse, or it has fewer slew,
-# capacitance and fanout misses with the worst no more than 5 ps worse, and
-# it breaks no hold that the round before met
+# A round gains when it leaves fewer misses (slew, capacitance and fanout
+# misses and endpoints failing setup or hold, each of which fails the
+# sign-off), or as many with its worst setup slack 5 ps better or its total
+# 2% better. Run P6's first round took the misses from 33 to 6 and its
+# worst slack from +0.020 to -0.002 ns, which a rule on slack first threw
+# away.
 gains() {
-  awk -v wns="$1" -v tns="$2" -v hold="$3" -v misses="$4" -v best_wns="$5" -v best_tns="$6" -v best_hold="$7" \
-      -v best_misses="$8" 'BEGIN {
-    if (hold < 0 && best_hold >= 0) exit 1
-    if (misses < best_misses && wns >= best_wns - 0.005) exit 0
+  awk -v wns="$1" -v tns="$2" -v misses="$3" -v best_wns="$4" -v best_tns="$5" -v best_misses="$6" 'BEGIN {
+    if (misses < best_misses) exit 0
+    if (misses > best_misses) exit 1
     if (wns > best_wns + 0.005) exit 0
     if (tns > best_tns - 0.02 * best_tns && tns > best_tns + 0.001 && wns >= best_wns - 0.005) exit 0
     exit 1
@@ -58,17 +59,19 @@ for round in $(seq 0 "$rounds"); do
   wns=$(figure wns_slow_ns "$report")
   tns=$(figure tns_slow_ns "$report")
   hold=$(figure whs_fast_ns "$report")
-  misses=$(figure electrical_violations "$report")
-  echo "eco-$name round $round: setup WNS $wns ns, TNS $tns ns, hold WNS $hold ns, $misses electrical misses" \
-       "(extracted, slow and fast)"
-  if [ -n "$best" ] && ! gains "$wns" "$tns" "$hold" "$misses" "$best_wns" "$best_tns" "$best_hold" "$best_misses"; then
+  electrical=$(figure electrical_violations "$report")
+  setup=$(figure setup_violations "$report")
+  hold_count=$(figure hold_violations "$report")
+  misses=$((electrical + setup + hold_count))
+  echo "eco-$name round $round: setup WNS $wns ns, TNS $tns ns, hold WNS $hold ns, $electrical electrical misses," \
+       "$setup setup and $hold_count hold endpoints failing (extracted, slow and fast)"
+  if [ -n "$best" ] && ! gains "$wns" "$tns" "$misses" "$best_wns" "$best_tns" "$best_misses"; then
     echo "eco-$name round $round gained nothing; the database of the round before is kept"
     break
   fi
   best=$db
   best_wns=$wns
   best_tns=$tns
-  best_hold=$hold
   best_misses=$misses
   if [ "$round" -eq "$rounds" ]; then
     break

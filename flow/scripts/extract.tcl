@@ -25,4 +25,6 @@ report_stage_timing $tag
 
 set report [open $build/reports/${tag}_timing.txt a]
 puts $report "electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]"
+puts $report "setup_violations [sta::endpoint_violation_count max]"
+puts $report "hold_violations [sta::endpoint_violation_count min]"
 close $report
