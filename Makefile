@@ -174,11 +174,15 @@ $(1)/6_2_route.odb: $(1)/6_2_route.inputs
 	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
 
 $(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl \
-                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh FORCE
+                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh $(SCRIPTS)/eco_fanout.tcl FORCE
 	$$(stamp)
 
+# Repair rounds, then copies of the drivers that antenna diodes took over
+# the fanout limit
 $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	@$(6) OPENROAD=$(OPENROAD) $(SCRIPTS)/eco_loop.sh $(1) $(3)
+	$$(call run,eco-fanout-$(3),$(6) ECO_IN=$(1)/6_3_eco.odb ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/eco_fanout.tcl,$(1)/logs/6_3_eco_fanout.log)
 
 $(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)
