@@ -174,15 +174,20 @@ $(1)/6_2_route.odb: $(1)/6_2_route.inputs
 	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
 
 $(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl \
-                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh $(SCRIPTS)/eco_fanout.tcl FORCE
+                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh $(SCRIPTS)/eco_fanout.tcl $(SCRIPTS)/eco_drive.tcl FORCE
 	$$(stamp)
 
 # Repair rounds, then copies of the drivers that antenna diodes took over
-# the fanout limit
+# the fanout limit, then buffers on the pins still over their slew or
+# capacitance limit on the extracted wires
 $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	@$(6) OPENROAD=$(OPENROAD) $(SCRIPTS)/eco_loop.sh $(1) $(3)
 	$$(call run,eco-fanout-$(3),$(6) ECO_IN=$(1)/6_3_eco.odb ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) -no_init -no_splash -exit \
 	  $(SCRIPTS)/eco_fanout.tcl,$(1)/logs/6_3_eco_fanout.log)
+	$$(call run,extract-$(3) drive,$(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_drive_in $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract_drive.log)
+	$$(call run,eco-drive-$(3),$(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_drive_in ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) \
+	  -no_init -no_splash -exit $(SCRIPTS)/eco_drive.tcl,$(1)/logs/6_3_eco_drive.log)
 
 $(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)
