@@ -179,7 +179,9 @@ $(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tc
 
 # Repair rounds, then copies of the drivers that antenna diodes took over
 # the fanout limit, then buffers on the pins still over their slew or
-# capacitance limit on the extracted wires
+# capacitance limit on the extracted wires, and one more repair round if
+# any endpoint then fails (the top of run T4: 13 endpoints before the drive
+# repair, 4 after it)
 $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	@$(6) OPENROAD=$(OPENROAD) $(SCRIPTS)/eco_loop.sh $(1) $(3)
 	$$(call run,eco-fanout-$(3),$(6) ECO_IN=$(1)/6_3_eco.odb ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) -no_init -no_splash -exit \
@@ -188,6 +190,14 @@ $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	  $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract_drive.log)
 	$$(call run,eco-drive-$(3),$(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_drive_in ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) \
 	  -no_init -no_splash -exit $(SCRIPTS)/eco_drive.tcl,$(1)/logs/6_3_eco_drive.log)
+	$$(call run,extract-$(3) after,$(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_after_in $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/extract.tcl,$(1)/logs/6_3_extract_after.log)
+	@if [ "$$$$(awk '$$$$1 == "setup_violations" || $$$$1 == "hold_violations" {n += $$$$2} END {print n + 0}' \
+	      $(1)/reports/eco_after_in_timing.txt)" -gt 0 ]; then \
+	  $(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_after_in ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) -no_init -no_splash -exit \
+	    $(SCRIPTS)/eco.tcl > $(1)/logs/6_3_eco_after.log 2>&1 || { tail -30 $(1)/logs/6_3_eco_after.log; exit 1; }; \
+	  echo "eco-after-$(3): one more repair round for the endpoints failing after the drive repair"; \
+	fi
 
 $(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl FORCE
 	$$(stamp)

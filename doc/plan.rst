@@ -595,6 +595,16 @@ tree itself, so the register skew of 0.54 ns there misses the aim of 0.30 ns.
 1,321 of the 1,447 hold buffers serve scan inputs, so the chains' order
 across leaves, not the functional paths, now sets the hold repair.
 
+After the tree each chain keeps its flip-flops but is stitched again so that
+neighbours on it share a leaf where they can: a leaf's flip-flops join the
+chain where the placement order first meets the leaf, nearest first, but
+only those within 100 um of that flip-flop, since a gated tree's leaf can
+hold registers hundreds of um apart. Without that bound (run P5) one hop in
+five was over 150 um and 43 pins missed their slew or capacitance limits;
+with it (run P6) 54 of 9,200 hops are over 150 um (26 in the placement
+order), and the tree stage leaves 449 hold buffers against 1,447 in the
+placement order.
+
 A partition's registers sit its whole internal tree behind its clock pin, and
 that is more than the top's own tree would be. Hung on the top's tree, the four
 partitions came out 0.06 to 1.54 ns behind the top's registers. The top

@@ -32,6 +32,15 @@ P5    70232d2    audio_part     clock tree            +0.050    0.000     +0.073
 P5    70232d2    audio_part     global route          +0.028    0.000     +0.024     0        -     2.349
 P5    70232d2    audio_part     routed (sign-off RC)  -1.129    -9.373    -0.005     -        -     2.349
 P5    70232d2    audio_part     final (sign-off RC)   +0.067    0.000     +0.042     -        -     2.349
+P6    70232d2    audio_part     clock tree            +0.120    0.000     +0.074     -        -     2.349
+P6    70232d2    audio_part     global route          +0.021    0.000     +0.046     0        -     2.349
+P6    70232d2    audio_part     routed (sign-off RC)  +0.020    0.000     +0.042     -        -     2.349
+P6    70232d2    audio_part     final (sign-off RC)   +0.135    0.000     +0.040     -        -     2.349
+P6    70232d2    audio_part     sign-off              +0.135    0.000     +0.040     -        0     2.349
+T4    70232d2    audio_shuffle  global route, fenced  -         -         -          122865   -     11.701
+T4a   70232d2    audio_shuffle  clock tree            -0.425    -0.425    +0.066     -        -     11.701
+T4a   70232d2    audio_shuffle  global route          +0.037    0.000     +0.060     74       -     11.701
+T4a   70232d2    audio_shuffle  routed (sign-off RC)  -1.865    -159.383  -0.189     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -57,3 +66,7 @@ Records:
 * :doc:`p4_part_tree`: the partition's clock tree to a plan, the flow's
   parasitics at the sign-off's corners, the ECO in rounds, and P5's gate feed
   and scan order.
+* :doc:`p6_part_scan`: scan hops bounded, the ECO loop counting misses, the
+  fanout and drive steps, and the partition's sign-off run with DRC.
+* :doc:`t4_top_route`: three crossbar placements judged at global route, the
+  top on P6's views through its ECO, its sign-off run and flat timing.
