@@ -268,11 +268,13 @@ proc plain_tree {net} {
         set sx [expr {$sx + [lindex $load 0]}]
         set sy [expr {$sy + [lindex $load 1]}]
       }
-      set name [$net getName]_plain_${level}_[expr {$i / 8}]
-      set buffer [odb::dbInst_create $block $master [string map {/ _} $name]]
+      # The net's name holds the gate's hierarchy as an escaped slash, which
+      # the SPEF reader refused as an escaped underscore (run T4)
+      set name [string map [list "\\/" _ / _] [$net getName]_plain_${level}_[expr {$i / 8}]]
+      set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr {$sx / [llength $run]}] [expr {$sy / [llength $run]}]
       $buffer setPlacementStatus PLACED
-      set out [odb::dbNet_create $block [string map {/ _} $name]_net]
+      set out [odb::dbNet_create $block ${name}_net]
       $out setSigType CLOCK
       foreach load $run {
         set iterm [lindex $load 2]
