@@ -23,7 +23,14 @@ set_load 0.020 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The project's flat timing names the top's own reference register here,
+# since among the partitions' registers the mean arrival picks another
+# (scripts/checks/flat_timing.tcl); the sign-off and the flow pick it so
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # North streams, from and to the video switch matrix
 set north_inputs [get_ports {anc_rx*_data[*] anc_rx*_valid anc_tx*_ready}]

@@ -19,7 +19,14 @@ set_load 0.020 [all_outputs]
 
 # Every port has 10 ns outside in shift
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The project's flat timing names the top's own reference register here,
+# since among the partitions' registers the mean arrival picks another
+# (scripts/checks/flat_timing.tcl); the sign-off and the flow pick it so
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 10.0 $inputs

@@ -79,3 +79,111 @@ the partitions' registers sit 0.08 to 0.23 ns behind the top's (slow) and
 0.24 to 0.30 ns (fast): the cells' delays scale by 2.7 to 3.2 from fast to
 slow and the partition's wire-heavy tree by 1.8, and the top's root delay
 (three sg13g2_dlygate4sd3_1) is balanced at the slow corner only.
+
+ECO and final database
+----------------------
+
+The routed database's names of the formatters' plain-tree buffers held an
+escaped slash turned into an escaped underscore, which the SPEF reader
+refused (STA-1670) at the first extraction; the 24 names were renamed once
+(names only) on T4's routed database, and ``flow/scripts/top_tree.tcl``
+now writes them right. The repair rounds then ran against P6's routed
+views, in the order the Makefile now gives (the last drive step apart,
+see below)::
+
+    eco-top round 0: setup WNS -1.865 ns, TNS -159.383 ns, hold WNS -0.189 ns, 26 electrical misses, 316 setup and 25 hold endpoints failing
+    eco-top round 1: setup WNS -4.287 ns, TNS -86.416 ns, hold WNS 0.039 ns, 8 electrical misses, 162 setup and 0 hold endpoints failing
+    eco-top round 2: setup WNS -3.701 ns, TNS -30.664 ns, hold WNS 0.040 ns, 6 electrical misses, 23 setup and 0 hold endpoints failing
+    eco-top round 3: setup WNS -3.173 ns, TNS -24.630 ns, hold WNS 0.042 ns, 7 electrical misses, 13 setup and 0 hold endpoints failing
+
+Global routing read +0.037 ns; the routed wires read 1.9 ns worse. The
+worst paths all leave ``u_config/cfg_addr`` for the crossbar's
+``g_output[5]`` and ``g_output[6]`` requesters, through crossbar gates
+whose routed nets detour around the crowded region over ``u_bank1``: an
+sg13g2_o21ai_1 (``u_crossbar/_09254_``) with its three loads 20 to 380 um
+away drove 0.40 pF of routed wire at 6.0 ns of slew. ``repair_design``
+buffers by the Steiner tree of the pins, sees a short net there, and left
+it through three rounds. Three scripted steps follow the rounds now:
+
+* ``flow/scripts/eco_fanout.tcl``: copies of six drivers that antenna
+  diodes took over the fanout limit;
+* ``flow/scripts/eco_drive.tcl``: a sg13g2_buf_8 beside each driver over its
+  slew or capacitance limit on the extracted wires, a sg13g2_buf_4 beside a
+  load pin whose driver is within its limits (here the o21ai above and
+  ``u_bank1``'s ``A_DIN[10]``), and beside each driver on a failing setup
+  path that slews over 1 ns;
+* one more repair round (``flow/scripts/eco.tcl``) if any endpoint fails.
+
+================================ ============ ============= ============
+after                            WNS, ns      TNS, ns       hold, ns
+================================ ============ ============= ============
+three repair rounds              -3.173       -24.630       +0.042
+fanout and drive steps           -0.572       -1.227        +0.042
+one more repair round            -0.644       -1.097        +0.042
+drive step, slow drivers on      -0.454       -0.454        +0.042
+failing paths
+================================ ============ ============= ============
+
+The last row's rule (drivers on failing paths over 1 ns of slew) came after
+the extra round, so T4's final database had the drive step twice, the
+second time after the extra round; from a clean checkout the Makefile runs
+it once, with both rules, before the extra round. The second drive step put
+one sg13g2_buf_8 beside ``u_crossbar/_07939_`` (sg13g2_nand2_2, 0.43 pF at
+2.1 ns).
+
+Final (flow, sign-off parasitics): setup -0.454 ns, one endpoint; hold
++0.042 ns; no slew, capacitance or fanout miss; 3,079 clock cells in
+85,152 um2; 218 hold buffers (175 functional, 43 on scan inputs).
+
+The one endpoint left is ``test_scan_in[18]`` to ``u_part3/test_scan_in[2]``
+in mode ``func``: after the west input budget of 4.3 ns the data takes
+2.65 ns over 3.8 mm of repeaters (sg13g2_buf_16) to the easternmost
+partition, where the plan gave it 1.9 ns (0.5 ns a mm), and the partition's
+view asks for it 0.77 ns before its clock pin.
+
+Sign-off
+--------
+
+``signoff run signoff/audio_shuffle.toml --only`` every check but ``drc``
+(and ``frozen``, ``rebuilt``, ``faults``, ``record``), on the database of the
+extra round, with P6 as the partition (15 minutes)::
+
+    PASS  lock, design, size, bench, structure, crossings, placement, parasitics,
+          corners, grid, equiv, antenna, exceptions, constrained, sdc, coverage,
+          routing, macros, power, gatesim, rtl, ir, mutants, goals
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row audio_shuffle:electrical: remove the row
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row audio_shuffle:clocks: remove the row
+    FAIL  lvs          11 of 12 items passed
+            fail pending/*: nothing fails under the pending row audio_shuffle:lvs: remove the row
+            note: black boxes, not checked inside: audio_part (passed in .../p6_part/report.json)
+    OPEN  slack        29 of 30 items passed
+            fail setup/func/slow_1p08V_125C: -0.64352 ns, u_config/cfg_addr[5]$_DFFE_PP_/Q to
+            u_crossbar/g_output[5].sent_addr[3]$_DFFE_PP_/D; 2 of 10806 endpoints miss
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL audio_shuffle (not signed off): 24 passed; failed: lvs, clocks, electrical; open: slack, levels
+
+The three failures are pending rows that nothing fails under any more (T3's
+electrical, clock and LVS misses), and they are removed. On the final
+database (after the second drive step) ``--only
+slack,electrical,clocks,parasitics,corners,routing,antenna`` read setup
+-0.452 ns (the scan-input endpoint alone) and hold +0.042 ns, with those
+checks passing but for the same pending rows. ``levels`` stays open until
+``audio_part`` passes (its ``rtl`` item). The top's DRC was not run on T4:
+it needs the machine to itself for over three hours.
+
+============================== ============== ==============
+figure (sign-off)               T3             T4
+============================== ============== ==============
+setup WNS, slow                 -0.923 ns      -0.452 ns
+failing setup endpoints         46             1
+hold WNS                        +0.027 ns      +0.042 ns
+electrical misses               28             0
+port skew                       0.786 ns       0.341 ns
+clock slew (sign-off)          284.7 ps       38 ps
+register skew, slow             1.248 ns       0.532 ns
+                                (project       (sign-off)
+                                script)
+global-route overflow           240            74
+============================== ============== ==============

@@ -5,7 +5,8 @@
 # weak driver. On run T4 an sg13g2_o21ai_1 in the crossbar drove 0.40 pF of
 # routed wire (its pins 380 um apart) at 6 ns of slew through three repair
 # rounds, and nine of the thirteen failing endpoints ran through it. Here
-# each pin over its slew or capacitance limit on the extracted parasitics
+# each pin over its slew or capacitance limit on the extracted parasitics,
+# and each driver on a failing setup path whose output slews over 1 ns,
 # gets a buffer: a driver pin an sg13g2_buf_8 beside it that takes over
 # every load, a load pin whose driver is within its limits an sg13g2_buf_4
 # beside that load alone. Only the new buffers move; their nets are routed
@@ -50,6 +51,25 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "eco_drive: [llength $pins] pins over their slew or capacitance limit"
+
+# Drivers on failing setup paths whose output slews over 1 ns: after the
+# drive repair of run T4 the worst path still took 1.46 ns through an
+# sg13g2_nand2_2 on 0.43 pF of detoured wire, within its limits
+set report $build/reports/eco_drive_paths.txt
+report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $report
+set slow 0
+set file [open $report]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> slew name cell]} {
+    if {$slew > 1.0 && ![regexp {^sg13g2_buf_(8|16)$} $cell] && [lsearch -exact $pins $name] < 0} {
+      lappend pins $name
+      incr slow
+    }
+  }
+}
+close $file
+puts "eco_drive: $slow driver pins on failing setup paths with over 1 ns of slew"
 if {![llength $pins]} {
   if {$::env(ECO_OUT) ne $::env(ECO_IN)} {
     write_db $::env(ECO_OUT)

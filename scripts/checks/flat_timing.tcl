@@ -78,6 +78,52 @@ if {!$ideal} {
 read_sdc $::env(FLAT_SDC)
 if {!$ideal} {
   set_propagated_clock [all_clocks]
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival. Timed alone, the top sees only its own registers (a partition
+  # is a macro there); flat, the partitions' 36,800 registers join the mean
+  # and the pick falls on one inside a partition, whose clock runs 0.25 ns
+  # apart from the top's at the fast corner (run T4). The top's own pick
+  # is made here as at_mean_arrival makes it, over the top's registers, and
+  # the SDC read again with it.
+  lassign [::clock_arrival::measure clk] name pins means
+  set own {}
+  set sums {}
+  dict for {pin corners} $pins {
+    if {[string match u_part* [get_full_name $pin]]} {
+      continue
+    }
+    dict set own $pin $corners
+    dict for {key time} $corners {
+      dict incr counts $key
+      dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $time}]
+    }
+  }
+  if {![dict size $own]} {
+    error "no register of the top's own to count the port budgets from"
+  }
+  set best ""
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {key time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $sums $key] / [dict get $counts $key]))}]
+    }
+    if {$best eq "" || $off < $best_off || ($off == $best_off && [get_full_name $pin] < [get_full_name $best])} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    error "no upright register of the top's own to count the port budgets from"
+  }
+  set ::port_reference_pin [get_full_name $best]
+  puts "PORT REFERENCE $::port_reference_pin ([llength [dict keys $own]] of [llength [dict keys $pins]] registers)"
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Whole design
