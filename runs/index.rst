@@ -41,6 +41,9 @@ T4    70232d2    audio_shuffle  global route, fenced  -         -         -     
 T4a   70232d2    audio_shuffle  clock tree            -0.425    -0.425    +0.066     -        -     11.701
 T4a   70232d2    audio_shuffle  global route          +0.037    0.000     +0.060     74       -     11.701
 T4a   70232d2    audio_shuffle  routed (sign-off RC)  -1.865    -159.383  -0.189     -        -     11.701
+T4a   70232d2    audio_shuffle  final (sign-off RC)   -0.454    -0.454    +0.042     -        -     11.701
+T4a   70232d2    audio_shuffle  sign-off, no DRC      -0.452    -0.452    +0.042     -        -     11.701
+E1    70232d2    audio_part     late ECO (sign-off)   +0.135    0.000     +0.040     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -70,3 +73,5 @@ Records:
   fanout and drive steps, and the partition's sign-off run with DRC.
 * :doc:`t4_top_route`: three crossbar placements judged at global route, the
   top on P6's views through its ECO, its sign-off run and flat timing.
+* :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
+  cells, timing and sign-off run.

@@ -187,3 +187,46 @@ register skew, slow             1.248 ns       0.532 ns
                                 script)
 global-route overflow           240            74
 ============================== ============== ==============
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/checks/flat_timing.sh``): the top's final
+netlist with P6's netlist linked in all four places, each level's SPEF of
+the corner (the partition's read with ``-path`` for each copy), one ``sta``
+session a mode and corner.
+
+The first flat run read hold -0.036 ns (func, fast) from the input port
+``anc_rx0_valid`` into a top register. Flat, the port budgets counted from
+a register inside ``u_part1``: ``at_mean_arrival`` picks the register nearest
+the mean clock arrival, and flat the partitions' 36,800 registers join the
+mean, while the top timed alone sees only its own 5,126 (a partition is a
+macro there). The flat check now makes the top's own pick, the same way,
+over the top's registers, and the top's SDC takes it as the reference pin
+when named (``PORT REFERENCE u_crossbar/g_bank[0].u_arbiter/grant[0]$_SDFF_PP0_/CLK``
+at the slow corner). With that::
+
+    mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+    func   slow      -0.717     -5.220      0.103      0.000   136 s
+    func   fast       1.724      0.000     -0.027     -0.158   149 s
+    shift  slow      24.888      0.000      0.103      0.000   137 s
+    shift  fast      27.329      0.000     -0.027     -0.159   149 s
+    FAIL flat timing: setup WNS -0.717 ns (func slow), hold WNS -0.027 ns (shift fast), SPEF of both levels, propagated clocks
+
+Setup: the one path over budget is the same scan input as the top's
+sign-off, ``test_scan_in[18]`` into a scan flip-flop of ``u_part3``, 0.26 ns
+worse flat than against the view's scan arc.
+
+Hold: five paths from partition outputs into the banks miss by up to
+0.027 ns at the fast corner (``u_part1/u_bank/bank_wdata[10]`` into
+``u_bank1/write_data[10]``), where the top timed with P6's fast view reads
++0.042 ns. The two analyses part on the clock: the top drives each
+partition's clock pin with an sg13g2_buf_8 through the partition view, whose
+pin capacitance lumps the partition's internal clock wire (the buffer sees
+234.7 fF and takes 0.085 ns), while flat the internal wire sits behind its
+resistance and the same buffer takes 0.051 ns, so the partition launches
+0.039 ns earlier flat; the capture clock of ``u_bank1`` arrives 0.025 ns
+later flat (2.236 against 2.212 ns). The view's clock-to-output arc itself
+agrees with the flat path within 0.01 ns (1.055 against 1.065 ns). Not yet
+done: a larger hold margin at the top on paths from partition outputs, or a
+stronger driver on each partition clock pin, with the flat run again.

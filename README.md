@@ -8,9 +8,9 @@ any of the 128 slots of eight rebuilt output streams. The top level
 `audio_shuffle` holds four copies of the hardened partition `audio_part` and four
 two-port sample banks.
 
-![audio_shuffle, the GDS of run T3](runs/img/audio_shuffle_t3_gds.png)
+![audio_shuffle, the GDS of run T4](runs/img/audio_shuffle_t4_gds.png)
 
-*The top's GDS of run T3 with every cell drawn (`flow/scripts/gds_png.py`):
+*The top's GDS of run T4 with every cell drawn (`flow/scripts/gds_png.py`):
 the four partitions side by side, each with its history memories at its west
 and east edges and its coefficient memory along its south edge, the four
 sample banks in the band along the north edge, the power grid over all.*
@@ -28,68 +28,65 @@ The RTL is frozen at commit 70232d2: every later RTL change needs a reason
 from a report, a review row or a failing test. At that RTL the partition
 outline is 1,199.52 x 1,958.04 um (2.349 mm2) and the die 4,929.12 x
 2,373.84 um (11.70 mm2, 2.08:1), derived from the 53% starting utilization in
-the design plan.
+the design plan. Neither level is signed off yet.
 
-Both levels have been taken through a full pass: routed database, GDS,
-hand-off views and a run of the sign-off command. Neither level is signed
-off.
+`audio_part` (run P6): the full sign-off run, DRC included, passes 27 checks:
+setup +0.135 ns and hold +0.040 ns in both modes at every corner, clocks,
+electrical, equivalence, gate-level runs, LVS, DRC, routing, antennas,
+power (30.2 mW) and IR drop (0.045%). Its one failure was a pending row that
+no longer failed, now removed; open is the `rtl` comparison (a pairing
+problem after synthesis merged and packed registers; lockstep runs show no
+mismatch). A run with that row gone and the figures compared has not been
+made.
 
-The partition's latest database (run P4) has a clock tree built to the plan
-(gates at their registers with trees of their own), routed in 28 minutes,
-and repaired in rounds on parasitics at the sign-off's corners. Its sign-off
-run (every check but DRC) passes setup and hold in both modes at every
-corner, the clock checks, equivalence, gate-level runs, LVS, routing,
-antennas, power and IR drop. Open on it are two clock buffers over the
-fanout limit, the `rtl` comparison (a pairing problem after synthesis merged
-and packed registers; lockstep runs show no mismatch) and its DRC run. Run
-P5 from the same placement feeds the gates from a tree of their own, which
-removes the fanout misses at the clock-tree stage, and orders the scan
-chains by leaf, which cut the hold buffers from 1,447 to 144.
+`audio_shuffle` (run T4, on P6's views): the sign-off run of every check but
+DRC passes all but `slack` and `levels`, and three pending rows that no
+longer failed are removed. Setup misses by 0.452 ns on one endpoint, the
+scan input `test_scan_in[18]` into the easternmost partition in mode `func`;
+hold passes (+0.042 ns); port skew 0.341 ns and clock slew 38 ps are within
+their limits. `levels` waits for `audio_part` to pass. The top's DRC was not
+run on T4 (it needs the machine to itself for over three hours); T3's run
+found only off-grid Metal1 pins inside the kit's SRAM GDS (`tool:` row).
+Flat timing of both levels with extracted parasitics fails by -0.717 ns
+setup on the same scan input path and by -0.027 ns hold from partition
+outputs into the banks at the fast corner, where the partition's timing view
+reads 0.07 ns better than the flat netlist.
 
-The top is still the database of run T3, built on the partition of P3. Its
-misses (setup on a scan input through a weak repeater, port skew and clock
-slew behind the formatters' clock gates, congestion in the crossbar) have
-changes in the top's scripts (gate copies per trunk region, crossbar guides,
-planned repeaters) that have been judged up to the clock tree only. Its DRC
-has no rule verdict yet: the deck needs the machine to itself, and each run
-so far shared it. Every open item stands in `signoff/pending` with its
-figure.
+A late change is carried as an ECO on the frozen partition (run E1): a
+packet that fails its checksum or BCH check writes no history, so the
+channel's filter repeats from the samples it has. The RTL, specification,
+model, bench and a directed case `failed_hold` are patches in `eco/` that
+`make eco-src` applies to a copy of the sources. `make eco-late-part` adds
+three cells to P6's final database without moving any of its cells and
+routes ten nets again; slack stays at +0.135 ns and hold at +0.040 ns. Its
+sign-off run (every check but mutants, rtl and DRC) passes `frozen`,
+`equiv` against the resynthesized patched RTL, the patched bench and its
+gate-level runs, and its goals. The top's ECO GDS is built; the top's ECO
+sign-off has not run.
 
-A late change is carried as an ECO on the frozen partition: a packet that
-fails its checksum or BCH check writes no history, so the channel's filter
-repeats from the samples it has. The RTL, specification, model, bench and a
-directed case `failed_hold` are patches in `eco/` that `make eco-src` applies
-to a copy of the sources (`make eco-bench` passes all ten runs on the patched
-RTL, and `make eco-bench-frozen` shows the frozen RTL failing the new case).
-`make eco-late-part` adds three cells to P4's final database (two AND gates
-and a buffer for `sample_ok`) without moving any of its cells, routes the
-eight touched nets again, and leaves the partition's slack where it was
-(+0.119 ns in the flow's timing before its correction, hold +0.040 ns). Its
-sign-off configurations are `signoff/audio_part_eco.toml` and
-`signoff/audio_shuffle_eco.toml`; only their `frozen` check has been run
-(passed). Equivalence against the resynthesized patched RTL, the rest of
-their checks and flat timing of the top with the changed partition have not
-been run.
+Every open item stands in `signoff/pending` with its figure and cause.
+`make signoff` has not yet run from a clean checkout, and release 1.0 has not
+been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.034 ns; top final: WNS -0.432 ns (flow extraction) | P4, T3 |
-| hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top +0.039 ns (final, flow extraction) | P4, T3 |
-| SRAM clock advance | about 0.9 ns, slow corner | partition 0.838 ns slow, 0.404 ns fast (routed, project script; `u_hist0` 0.57 ns); banks 0.75 to 0.92 ns slow (clock-tree stage) | P4, T3 |
-| port budgets | partition 2.0 ns, scan 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; partition port skew 0.189 ns; top port skew over its limit (see `signoff/pending`) | P4, T3 |
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.135 ns; top sign-off: WNS -0.452 ns, one endpoint (scan input) | P6, T4 |
+| hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top sign-off +0.042 ns; flat -0.027 ns (partition outputs into the banks) | P6, T4 |
+| SRAM clock advance | about 0.9 ns, slow corner | partition 0.963 ns slow, 0.414 ns fast as the mean of the three (routed, project script; the latest 0.71 ns); banks 0.83 to 0.84 ns slow (clock-tree stage) | P6, T4 |
+| port budgets | partition 2.0 ns, scan 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.156 ns partition, 0.341 ns top (sign-off) | P6, T4 |
 | throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2 |
 | partition size | about 17,000 cells planned | 39,675 logic cells, 9,202 registers (`LANES` = 2) | S1 |
 | top's own logic | about 13,000 cells planned | 23,701 cells | S1 |
-| partition utilization | 53% starting | 52.7% after placement, 60.7% routed (project script) | P2, P4 |
-| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | P4 |
+| partition utilization | 53% starting | 52.7% after placement, 59.9% routed (project script) | P2, P6 |
+| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | P6 |
 | die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | T3 |
 | channels between partitions | at most 40 um | 30.24 um | T3 |
-| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | P4, T3 |
-| static IR drop | 1% partition, 2% top | `audio_part` 0.050% (0.61 mV, ideal supplies at its TopMetal1 pins); top: the check passed with bumps on TopMetal2 as sources, the partitions counted without current (an estimate) | P4, T3 |
-| power | reported | `audio_part` 32.6 mW at the typical corner on the workload run, 13.5 mW of it in the clock | P4 |
-| clock skew | reported | partition registers 0.651 ns slow, 0.224 ns fast (routed, project script); top registers 1.248 ns slow (routed, project script) | P4, T3 |
-| bench runtime | 40 s for all runs | 26.8 s for the partition's bench under the sign-off tool | P4 |
-| coverage | 90% of lines and branches | passed in the sign-off run | P4 |
+| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | P6, T4 |
+| static IR drop | 1% partition, 2% top | `audio_part` 0.045% (0.54 mV, ideal supplies at its TopMetal1 pins); top: the check passed with bumps on TopMetal2 as sources, the partitions counted without current (an estimate) | P6, T4 |
+| power | reported | `audio_part` 30.2 mW at the typical corner on the workload run, 11.0 mW of it in the clock | P6 |
+| clock skew | reported | partition registers 0.469 ns slow, 0.183 ns fast (routed, project script); top registers 0.532 ns slow (sign-off) | P6, T4 |
+| bench runtime | 40 s for all runs | 28.8 s for the partition's bench under the sign-off tool | P6 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches (sign-off) | P6 |
 
 Run names refer to `runs/index.rst`, which names the commit of each run.
 
