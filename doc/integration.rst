@@ -11,8 +11,10 @@ partition and for checking the figures below.
 
 Neither level is signed off. Every figure here names the run that made it.
 Runs P3 (partition) and T3 (top) produced the routed databases, GDS and
-hand-off views described in their run records, and the last section lists what
-has not been run.
+hand-off views first described in their run records; the current ones are
+runs P6 and T4 (and E1 for the late change), which the last section lists
+with what has not been run. Figures further down that name P3 or T3 have not
+been read again on P6 and T4.
 
 Outlines and placement
 ----------------------
@@ -571,47 +573,47 @@ What has been run
      - ``audio_part``
      - ``audio_shuffle``
    * - routed database, GDS, views
-     - run P3
-     - run T3
+     - run P6 (P3 before it)
+     - run T4 on P6's views (T3 before it)
    * - full sign-off run
-     - SIGNOFF FAIL (P3), the open misses listed as pending
-     - SIGNOFF FAIL (T3), DRC not finished
+     - P6, DRC included: 27 checks pass, ``rtl`` open; its one failure a pending row that no longer failed, removed since
+     - T4, every check but DRC: ``slack`` and ``levels`` open, three pending rows that no longer failed removed since
    * - setup, slow corner, sign-off
-     - -3.243 ns
-     - -0.923 ns, against the partition's views
+     - +0.135 ns (P6)
+     - -0.452 ns on one scan input, against the partition's views (T4)
    * - hold, sign-off
-     - +0.035 ns, fast corner
-     - +0.027 ns, fast corner
+     - +0.040 ns, fast corner (P6)
+     - +0.042 ns, fast corner (T4)
    * - port register skew, slow corner
-     - 0.324 ns, limit 0.5 ns
-     - 0.786 ns, limit 0.5 ns
+     - 0.156 ns, limit 0.5 ns (P6)
+     - 0.341 ns, limit 0.5 ns (T4)
    * - static IR drop
-     - 0.072%
-     - 0.095% with the partitions at no current
+     - 0.045% (P6)
+     - 0.095% with the partitions at no current (T3; the T4 run's own figure passed the check)
    * - DRC
-     - no violation
-     - run again alone, no verdict yet
+     - no violation (P4, P6; the kit's SRAM a black box)
+     - T3: only off-grid Metal1 pins inside the kit's SRAM GDS; not run on T4
    * - LVS
-     - passed
-     - the top's own items passed, the partition counted as clean only once it is signed off
+     - passed (P6)
+     - passed (T4), the partition a black box checked by its own run
    * - gate-level bench runs
-     - 18 of 18, synthesis and final netlists (P3)
-     - 18 of 18, synthesis and final netlists (T3)
+     - 18 of 18, synthesis and final netlists (P6)
+     - 18 of 18, synthesis and final netlists (T4)
    * - scan shift
-     - passed, 9,200 flip-flops (P3)
-     - passed, 41,918 flip-flops (T3)
+     - passed, 9,200 flip-flops (P6)
+     - passed, 41,918 flip-flops (T3); not run on T4
    * - four-state reset run
      - passed, frozen RTL
      - passed, frozen RTL
    * - flat timing of both levels
      - -
-     - failed, setup -2.498 ns inside the partitions, hold -0.061 ns (fast) at partition outputs
+     - failed (T4): setup -0.717 ns on the same scan input, hold -0.027 ns (fast) from partition outputs into the banks
    * - IR drop of both levels together
      - not run
      - not run
    * - late change (ECO)
-     - not yet run
-     - not yet run
+     - run E1 on P6: frozen, equiv, bench, gate-level runs, slack pass; mutants, rtl, DRC not run
+     - the top's GDS with the ECO partition built; its sign-off not run
 
 Every open item stands in ``signoff/pending`` with its figure. The top's
 sign-off timing rests on the partition's timing views, so it stays an estimate
