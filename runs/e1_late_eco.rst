@@ -86,3 +86,23 @@ patched RTL, which differs from the frozen one by one AND per slot; not
 repeated for time), ``drc`` of the ECO GDS, and the full sign-off of
 ``signoff/audio_shuffle_eco.toml``. Flat timing of the top with the ECO
 partition in all four places is in the record of run T4.
+
+Flat timing with the ECO partition
+----------------------------------
+
+``make flat-timing CHECK_PART_NETLIST=build/eco/audio_part/6_final.v
+CHECK_PART_SPEF=build/eco/audio_part/6_final.spef``: the top's final netlist
+of T4 (before its last hold round) with the ECO partition in all four places,
+both modes, slow and fast corners::
+
+    mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+    func   slow      -0.717     -5.220      0.103      0.000   149 s
+    func   fast       1.724      0.000     -0.027     -0.158   158 s
+    shift  slow      24.888      0.000      0.103      0.000   162 s
+    shift  fast      27.329      0.000     -0.027     -0.159   174 s
+
+The figures equal those with the frozen partition to the picosecond: the
+ECO's paths lie inside ``u_sequencer`` with slack to spare, and the misses
+are the top's scan input and the partition outputs into the banks (record of
+run T4). The top's layout is unchanged; only its GDS is streamed again with
+the ECO partition (``make eco-late-top``).

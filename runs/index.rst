@@ -43,6 +43,8 @@ T4a   70232d2    audio_shuffle  global route          +0.037    0.000     +0.060
 T4a   70232d2    audio_shuffle  routed (sign-off RC)  -1.865    -159.383  -0.189     -        -     11.701
 T4a   70232d2    audio_shuffle  final (sign-off RC)   -0.454    -0.454    +0.042     -        -     11.701
 T4a   70232d2    audio_shuffle  sign-off, no DRC      -0.452    -0.452    +0.042     -        -     11.701
+T4a   70232d2    audio_shuffle  hold round 0.11 ns    -0.451    -0.451    +0.104     -        -     11.701
+T4a   70232d2    both           flat timing           -0.707    -5.178    +0.018     -        -     11.701
 E1    70232d2    audio_part     late ECO (sign-off)   +0.135    0.000     +0.040     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 

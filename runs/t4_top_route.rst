@@ -227,6 +227,24 @@ pin capacitance lumps the partition's internal clock wire (the buffer sees
 resistance and the same buffer takes 0.051 ns, so the partition launches
 0.039 ns earlier flat; the capture clock of ``u_bank1`` arrives 0.025 ns
 later flat (2.236 against 2.212 ns). The view's clock-to-output arc itself
-agrees with the flat path within 0.01 ns (1.055 against 1.065 ns). Not yet
-done: a larger hold margin at the top on paths from partition outputs, or a
-stronger driver on each partition clock pin, with the flat run again.
+agrees with the flat path within 0.01 ns (1.055 against 1.065 ns). The top's repair rounds now
+hold to a margin of 0.11 ns in place of 0.04 (``flow/scripts/eco.tcl``), and
+one round at that margin ran on T4's final database (93 cells added or
+resized, 186 nets routed again): the top reads setup -0.453 ns (unchanged,
+the scan input) and hold +0.104 ns, with 285 hold buffers (197 functional,
+88 on scan inputs) against 218, and no slew, capacitance or fanout miss. The
+sign-off's ``--only slack,electrical,clocks,parasitics,corners,routing,antenna``
+on it: all pass but ``slack`` (setup -0.451 ns, the scan input; hold
++0.104 ns). Flat timing again::
+
+    mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+    func   slow      -0.707     -5.178      0.103      0.000   143 s
+    func   fast       1.723      0.000      0.018      0.000   150 s
+    shift  slow      24.898      0.000      0.103      0.000   133 s
+    shift  fast      27.328      0.000      0.018      0.000   128 s
+    FAIL flat timing: setup WNS -0.707 ns (func slow), hold WNS 0.018 ns (func fast), SPEF of both levels, propagated clocks
+
+Flat hold now passes in both modes at both corners (+0.018 ns at the fast
+corner); flat setup misses only on the scan input path. From a clean
+checkout every top round holds to 0.11 ns, where T4's first rounds held to
+0.04 ns and only this last round to 0.11 ns.

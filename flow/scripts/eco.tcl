@@ -54,7 +54,16 @@ if {[check_antennas]} {
 # wires, so the repair aims 20% under both
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.04 -allow_setup_violations
+# The top times its partitions through their views, whose clock pin lumps
+# the partition's internal clock wire: flat, the paths from partition
+# outputs into the banks read hold 0.07 ns worse than against the views at
+# the fast corner (run T4), so the top repairs hold to a wider margin
+if {$design eq "audio_shuffle"} {
+  set hold_margin 0.11
+} else {
+  set hold_margin 0.04
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing ${tag}_repaired
 
 # Only new and resized cells move while the rest stays locked

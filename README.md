@@ -41,16 +41,15 @@ made.
 
 `audio_shuffle` (run T4, on P6's views): the sign-off run of every check but
 DRC passes all but `slack` and `levels`, and three pending rows that no
-longer failed are removed. Setup misses by 0.452 ns on one endpoint, the
+longer failed are removed. Setup misses by 0.451 ns on one endpoint, the
 scan input `test_scan_in[18]` into the easternmost partition in mode `func`;
-hold passes (+0.042 ns); port skew 0.341 ns and clock slew 38 ps are within
+hold passes (+0.104 ns); port skew 0.341 ns and clock slew 38 ps are within
 their limits. `levels` waits for `audio_part` to pass. The top's DRC was not
 run on T4 (it needs the machine to itself for over three hours); T3's run
 found only off-grid Metal1 pins inside the kit's SRAM GDS (`tool:` row).
-Flat timing of both levels with extracted parasitics fails by -0.717 ns
-setup on the same scan input path and by -0.027 ns hold from partition
-outputs into the banks at the fast corner, where the partition's timing view
-reads 0.07 ns better than the flat netlist.
+Flat timing of both levels with extracted parasitics passes hold in both
+modes at both corners (+0.018 ns) and fails setup by 0.707 ns on the same
+scan input path.
 
 A late change is carried as an ECO on the frozen partition (run E1): a
 packet that fails its checksum or BCH check writes no history, so the
@@ -70,8 +69,8 @@ been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.135 ns; top sign-off: WNS -0.452 ns, one endpoint (scan input) | P6, T4 |
-| hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top sign-off +0.042 ns; flat -0.027 ns (partition outputs into the banks) | P6, T4 |
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.135 ns; top sign-off: WNS -0.451 ns, one endpoint (scan input); flat -0.707 ns on the same path | P6, T4 |
+| hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top sign-off +0.104 ns; flat +0.018 ns | P6, T4 |
 | SRAM clock advance | about 0.9 ns, slow corner | partition 0.963 ns slow, 0.414 ns fast as the mean of the three (routed, project script; the latest 0.71 ns); banks 0.83 to 0.84 ns slow (clock-tree stage) | P6, T4 |
 | port budgets | partition 2.0 ns, scan 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.156 ns partition, 0.341 ns top (sign-off) | P6, T4 |
 | throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2 |
