@@ -106,3 +106,17 @@ ECO's paths lie inside ``u_sequencer`` with slack to spare, and the misses
 are the top's scan input and the partition outputs into the banks (record of
 run T4). The top's layout is unchanged; only its GDS is streamed again with
 the ECO partition (``make eco-late-top``).
+
+After the top's last repair round (hold to 0.11 ns, record of run T4) the
+ECO top GDS was streamed again and flat timing with the ECO partition run
+again::
+
+    mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+    func   slow      -0.707     -5.178      0.103      0.000   162 s
+    func   fast       1.723      0.000      0.018      0.000   140 s
+    shift  slow      24.898      0.000      0.103      0.000   134 s
+    shift  fast      27.328      0.000      0.018      0.000   143 s
+    FAIL flat timing: setup WNS -0.707 ns (func slow), hold WNS 0.018 ns (func fast), SPEF of both levels, propagated clocks
+
+Again equal to the frozen partition's figures: hold passes in both modes at
+both corners, and setup misses only on the top's scan input path.

@@ -37,6 +37,7 @@ P6    70232d2    audio_part     global route          +0.021    0.000     +0.046
 P6    70232d2    audio_part     routed (sign-off RC)  +0.020    0.000     +0.042     -        -     2.349
 P6    70232d2    audio_part     final (sign-off RC)   +0.135    0.000     +0.040     -        -     2.349
 P6    70232d2    audio_part     sign-off              +0.135    0.000     +0.040     -        0     2.349
+P6    70232d2    audio_part     sign-off, second run  +0.135    0.000     +0.040     -        0     2.349
 T4    70232d2    audio_shuffle  global route, fenced  -         -         -          122865   -     11.701
 T4a   70232d2    audio_shuffle  clock tree            -0.425    -0.425    +0.066     -        -     11.701
 T4a   70232d2    audio_shuffle  global route          +0.037    0.000     +0.060     74       -     11.701

@@ -200,3 +200,19 @@ timing without it).
 
 Picture: ``flow/scripts/layout_png.py`` on P6's ``6_final.def``
 (``runs/img/audio_part_p6_final.png``).
+
+Second sign-off run
+-------------------
+
+With the pending row removed, ``signoff run signoff/audio_part.toml`` ran in
+full again on the same database (43 minutes, eight cores, beside the top's
+runs), this time comparing the figures recorded by the first::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        30 of 30 items passed
+    OPEN  rtl          3 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF OPEN audio_part (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults
+
+``rtl`` is the only item between P6 and SIGNOFF PASS.

@@ -36,8 +36,8 @@ electrical, equivalence, gate-level runs, LVS, DRC, routing, antennas,
 power (30.2 mW) and IR drop (0.045%). Its one failure was a pending row that
 no longer failed, now removed; open is the `rtl` comparison (a pairing
 problem after synthesis merged and packed registers; lockstep runs show no
-mismatch). A run with that row gone and the figures compared has not been
-made.
+mismatch). The second full run, with that row gone and the figures
+compared, gives SIGNOFF OPEN: 29 checks pass and only `rtl` is open.
 
 `audio_shuffle` (run T4, on P6's views): the sign-off run of every check but
 DRC passes all but `slack` and `levels`, and three pending rows that no
