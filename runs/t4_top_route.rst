@@ -248,3 +248,21 @@ Flat hold now passes in both modes at both corners (+0.018 ns at the fast
 corner); flat setup misses only on the scan input path. From a clean
 checkout every top round holds to 0.11 ns, where T4's first rounds held to
 0.04 ns and only this last round to 0.11 ns.
+
+Own checks
+----------
+
+``make clock-figures-top`` on T4's final database (after the hold round),
+with its SPEF: PASS, utilization of the band 60.5%::
+
+    corner sinks        pins    min_ns   mean_ns    max_ns   skew_ns
+    slow   registers    5118     4.508     4.688     5.024     0.516
+    slow   srams           8     3.570     3.653     3.770     0.200
+    slow   partitions      4     2.380     2.511     2.722     0.342
+    fast   registers    5118     1.994     2.099     2.249     0.255
+    fast   srams           8     1.580     1.643     1.740     0.161
+    fast   partitions      4     1.020     1.126     1.314     0.293
+
+Register skew 0.516 ns slow against T3's 1.248 ns and the aim of 0.5 ns;
+bank advance 1.035 ns slow, 0.456 ns fast. ``make scan-shift-top`` was started
+on T4 and had not finished when this record was written.
