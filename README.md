@@ -127,7 +127,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit aef420e with an empty HOME, in about 20 minutes while flow runs shared the machine.
+`make ci` passed all eight steps in a fresh clone at commit 377e7bb with an empty HOME, in about 19 minutes while the top's scan-shift check shared the machine.
 
 `make signoff` has not yet run from a clean checkout; its steps ran one by one
 in runs P3, T3 and P4. With `make -j2 NUM_CORES=6 signoff` the top's stages
