@@ -601,7 +601,7 @@ What has been run
      - 18 of 18, synthesis and final netlists (T4)
    * - scan shift
      - passed, 9,200 flip-flops (P6)
-     - passed, 41,918 flip-flops (T3); not run on T4
+     - passed, 41,918 flip-flops (T4 with P6)
    * - four-state reset run
      - passed, frozen RTL
      - passed, frozen RTL

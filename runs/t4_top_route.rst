@@ -264,5 +264,6 @@ with its SPEF: PASS, utilization of the band 60.5%::
     fast   partitions      4     1.020     1.126     1.314     0.293
 
 Register skew 0.516 ns slow against T3's 1.248 ns and the aim of 0.5 ns;
-bank advance 1.035 ns slow, 0.456 ns fast. ``make scan-shift-top`` was started
-on T4 and had not finished when this record was written.
+bank advance 1.035 ns slow, 0.456 ns fast. ``make scan-shift-top`` on T4 with P6's
+netlist in all four places: PASS, 20 chains of 1,279 to 2,300 flip-flops,
+41,918 of 41,918 flip-flops on a chain, no error, 1,384 s in Icarus.
