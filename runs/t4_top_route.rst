@@ -249,6 +249,56 @@ corner); flat setup misses only on the scan input path. From a clean
 checkout every top round holds to 0.11 ns, where T4's first rounds held to
 0.04 ns and only this last round to 0.11 ns.
 
+Scan input: the detour behind the last miss (T4b)
+-------------------------------------------------
+
+The one failing endpoint of T4 was read on the final database
+(``test_scan_in[18]`` to ``u_part3/test_scan_in[2]``, func, slow, flow
+timing on the final SPEF equal to sign-off's -0.453 ns). Its sibling,
+``test_scan_in[17]`` to ``u_part3/test_scan_in[1]``, runs the same two
+repeater lines over the same 3.8 mm and arrives 0.48 ns earlier (slack
++0.012 ns). The difference is one net: ``net15559_east_repeater_0_net``,
+whose two pins lie 574 um apart in the channel north of ``u_bank1``, had
+178 fF of wire after the first detailed route and 323 fF after the ECO
+rounds (SPEF, slow corner). Its route leaves the channel, runs on Metal5 and
+TopMetal1 over ``u_bank1`` to x = 2,520 um, east of the bank, and comes back
+west through the channel; its wire delay is 0.30 ns where the other repeater
+nets of the path take 0.01 to 0.11 ns, and the next buffer sees 0.57 ns of
+input slew. Every ECO round reroutes the nets it touched incrementally,
+around what is already there, and the strip between the banks' top edge
+and the core's edge is 140 um high, with about 11,000 cells over the width
+of ``u_bank1`` alone.
+
+Picture: ``runs/img/audio_shuffle_t4_scan_detour.png``
+(``flow/scripts/layout_png.py`` on the final DEF, the window around
+``u_bank1``, red frames at the two repeaters and around the detour).
+
+Two attempts, each with ``flow/scripts/eco_detour.tcl`` on T4's
+``6_3_eco.odb`` and its final SPEF, both run by hand and kept out of the
+Makefile since neither gained:
+
+1. **Detour reroute.** Nets on failing setup paths with more than 1.15
+   times the wire their pin box needs (0.25 fF an um, from the straight
+   repeater nets of the same path) lose their wires and are routed again,
+   alone, with everything else fixed. It chose two nets (ratios 2.53 and
+   1.18), routed them in 5 minutes with no violation, and the router put
+   them back on the same course: 356 fF instead of 362 fF (timer's wire
+   capacitance), setup still -0.451 ns, hold +0.104 ns, no electrical miss.
+2. **Promotion to the thick layers.** The same nets and the path's other
+   long nets (nine in all, pins over 300 um apart) routed again on Metal5 to
+   TopMetal1 only, which carry 8.7 mm of the top's signal wire against
+   1,238 mm on Metal3. Detailed routing could not reach the pins from the
+   upper layers: 785, 395 and then 388 violations, the fourth pass at 388
+   after 19 minutes. The run was stopped and its database dropped.
+
+So the miss stays, with T4's final database unchanged. It comes from the
+channel, not the repeaters: every planned repeater line of the top runs
+along one line through the middle of the strip north of the banks
+(``flow/scripts/top_repeaters.tcl``), where the crossbar and the formatters
+also sit. The next run of the top spreads the lines over the strip's
+height and reserves tracks for them before detailed placement, and judges
+the scan inputs at global route; that needs the top from placement again.
+
 Own checks
 ----------
 
