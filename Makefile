@@ -313,21 +313,27 @@ $(TOP_VIEW_FILES) &: $(TOP)/6_final.odb $(SCRIPTS)/views.tcl constraints/audio_s
 
 views-top: $(TOP_VIEW_FILES) $(TOP)/6_final.gds
 
-# Hand-off set of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+# Hand-off set of each level: GDS, LEF, Liberty by corner, netlist, SPEF, SDC,
+# for the frozen design in build/handoff and for the late ECO in
+# build/handoff/eco (the ECO partition, and the top with it in all four
+# places: the top's own netlist, SPEF and abstract are the frozen ones)
 HANDOFF := build/handoff
-handoff: views-part views-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/audio_part $(HANDOFF)/audio_shuffle
-	@for level in audio_part audio_shuffle; do \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
-	     build/$$level/$${level}_fast.lib $(HANDOFF)/$$level/; \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  for corner in slow typ fast; do \
-	    cp build/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
+define handoff_set
+mkdir -p $(1); \
+cp $(2)/6_final.gds $(1)/$(3).gds; \
+cp $(4)/$(3).lef $(2)/$(3)_slow.lib $(2)/$(3)_typ.lib $(2)/$(3)_fast.lib $(1)/; \
+cp $(4)/6_final.v $(1)/$(3).v; \
+for corner in slow typ fast; do cp $(4)/6_final_$$corner.spef $(1)/$(3)_$$corner.spef; done; \
+cp constraints/$(3).func.sdc constraints/$(3).shift.sdc $(1)/
+endef
+
+handoff: views-part views-top eco-late-views eco-late-top-views
+	@rm -rf $(HANDOFF)
+	@$(call handoff_set,$(HANDOFF)/audio_part,$(PART),audio_part,$(PART))
+	@$(call handoff_set,$(HANDOFF)/audio_shuffle,$(TOP),audio_shuffle,$(TOP))
+	@$(call handoff_set,$(HANDOFF)/eco/audio_part,$(ECO_PART),audio_part,$(ECO_PART))
+	@$(call handoff_set,$(HANDOFF)/eco/audio_shuffle,$(ECO_TOP),audio_shuffle,$(TOP))
+	@ls -l $(HANDOFF)/* $(HANDOFF)/eco/*
 
 clean-top:
 	rm -rf $(TOP)
@@ -338,15 +344,54 @@ check-top: $(TOP)/4_place.odb
 
 # Full build and sign-off
 #
-# Every level to GDS and its views, the sign-off command in full at both
-# levels (the partition first), then the project's own checks. Every step
-# runs, and the make fails at the end if any of them failed.
-signoff: handoff
-	@failed=0; \
-	for step in "$(SIGNOFF) run signoff/audio_part.toml" "$(SIGNOFF) run signoff/audio_shuffle.toml" \
-	            "$(MAKE) --no-print-directory checks" "$(MAKE) --no-print-directory checks-bad"; do \
-	  echo "== $$step"; \
-	  if ! $$step; then failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+# Every level to GDS and its views, frozen and ECO, the sign-off command in
+# full on each (partition before top, frozen before ECO), then the project's
+# own checks. With make -j2 the partition's sign-off runs beside the top's
+# flow, which needs only the partition's views and GDS; the four sign-off
+# runs follow one another, so no two DRC runs share the machine. Every step
+# runs; its verdict and wall time go to build/signoff/NAME.status, and
+# signoff fails at the end unless every run says SIGNOFF PASS and the own
+# checks pass. SIGNOFF_JOBS is the thread
+# count of each sign-off run.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+define signoff_step
+@mkdir -p build/signoff
+@echo "signoff-$(1) started $$(date +%T)"; start=$$(date +%s); \
+$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1; \
+verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -1); \
+case "$$verdict" in "SIGNOFF PASS"*) result=0 ;; *) result=1 ;; esac; \
+echo "$$result $$(( $$(date +%s) - start )) $${verdict:-no verdict}" > build/signoff/$(1).status; \
+echo "signoff-$(1) done in $$(( $$(date +%s) - start )) s: $${verdict:-no verdict (see build/signoff/$(1).log)}"
+endef
+
+.PHONY: signoff signoff-part signoff-top signoff-part-eco signoff-top-eco signoff-checks
+signoff-part: $(PART_VIEW_FILES) $(PART)/6_final.gds
+	$(call signoff_step,audio_part)
+
+signoff-part-eco: signoff-part eco-late-views $(ECO_PART)/6_final.gds eco-synth
+	$(call signoff_step,audio_part_eco)
+
+signoff-top: signoff-part-eco $(TOP_VIEW_FILES) $(TOP)/6_final.gds
+	$(call signoff_step,audio_shuffle)
+
+signoff-top-eco: signoff-top $(ECO_TOP)/6_final.gds
+	$(call signoff_step,audio_shuffle_eco)
+
+signoff-checks: signoff-top-eco
+	@start=$$(date +%s); failed=0; \
+	for step in checks checks-bad; do \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=1; echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$failed $$(( $$(date +%s) - start )) own checks" > build/signoff/checks.status
+
+signoff: handoff signoff-checks
+	@echo "step                 failed  wall_s  verdict"; \
+	failed=0; \
+	for step in audio_part audio_part_eco audio_shuffle audio_shuffle_eco checks; do \
+	  if [ -f build/signoff/$$step.status ]; then read result wall verdict < build/signoff/$$step.status; \
+	  else result=1; wall=-; verdict="did not run"; fi; \
+	  printf '%-20s %6s  %6s  %s\n' $$step $$result $$wall "$$verdict"; \
+	  failed=$$((failed + result)); \
 	done; \
 	test $$failed -eq 0
 

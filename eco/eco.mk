@@ -141,13 +141,14 @@ eco-late-views: $(ECO_PART)/audio_part.lef
 # frozen one, and only its GDS is streamed again with the partition's new one
 ECO_TOP := $(ECO)/audio_shuffle
 
-.PHONY: eco-late-top
+.PHONY: eco-late-top eco-late-top-views
 
+ECO_TOP_COPY := $(addprefix $(TOP)/,6_final.odb 6_final.def 6_final.v 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef)
 $(ECO_TOP)/copy.inputs: FORCE
-	$(call frozen_stamp,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v)
+	$(call frozen_stamp,$(ECO_TOP_COPY))
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/copy.inputs
-	cp $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(ECO_TOP)/
+	cp $(ECO_TOP_COPY) $(ECO_TOP)/
 
 $(ECO_TOP)/klayout.lyt: $(ECO_TOP)/6_final.odb $(ECO_PART)/audio_part.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -163,3 +164,15 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP)/klayout.lyt $(ECO_PART
 	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_TOP)/logs/6_gds.log)
 
 eco-late-top: $(ECO_TOP)/6_final.gds
+
+# Timing views of the top with the ECO partition in all four places, one
+# session a corner, for the hand-off; the top's abstract is the frozen one
+ECO_TOP_ENV = SRAMS=$(SRAM_2P) BUILD_DIR=$(ECO_TOP) BLOCK_DIR=$(ECO_PART) DESIGN_NAME=audio_shuffle NUM_CORES=$(NUM_CORES)
+ECO_TOP_LIBS := $(ECO_TOP)/audio_shuffle_slow.lib $(ECO_TOP)/audio_shuffle_fast.lib $(ECO_TOP)/audio_shuffle_typ.lib
+$(ECO_TOP_LIBS) &: $(ECO_TOP)/6_final.odb $(ECO_PART)/audio_part_slow.lib $(ECO_PART)/audio_part_fast.lib \
+    $(ECO_PART)/audio_part_typ.lib $(SCRIPTS)/views.tcl constraints/audio_shuffle.func.sdc
+	$(call run,eco-late views-top slow,$(ECO_TOP_ENV) CORNER=slow $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_TOP)/logs/views_slow.log)
+	$(call run,eco-late views-top fast,$(ECO_TOP_ENV) CORNER=fast $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_TOP)/logs/views_fast.log)
+	$(call run,eco-late views-top typ,$(ECO_TOP_ENV) CORNER=typ $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/views.tcl,$(ECO_TOP)/logs/views_typ.log)
+
+eco-late-top-views: $(ECO_TOP_LIBS) $(ECO_TOP)/6_final.gds
