@@ -368,13 +368,13 @@ endef
 signoff-part: $(PART_VIEW_FILES) $(PART)/6_final.gds
 	$(call signoff_step,audio_part)
 
-signoff-part-eco: signoff-part eco-late-views $(ECO_PART)/6_final.gds eco-synth
+signoff-part-eco: signoff-part eco-late-views eco-late-part eco-synth
 	$(call signoff_step,audio_part_eco)
 
 signoff-top: signoff-part-eco $(TOP_VIEW_FILES) $(TOP)/6_final.gds
 	$(call signoff_step,audio_shuffle)
 
-signoff-top-eco: signoff-top $(ECO_TOP)/6_final.gds
+signoff-top-eco: signoff-top eco-late-top
 	$(call signoff_step,audio_shuffle_eco)
 
 signoff-checks: signoff-top-eco
