@@ -327,7 +327,11 @@ for corner in slow typ fast; do cp $(4)/6_final_$$corner.spef $(1)/$(3)_$$corner
 cp constraints/$(3).func.sdc constraints/$(3).shift.sdc $(1)/
 endef
 
-handoff: views-part views-top eco-late-views eco-late-top-views
+# The ECO reads the frozen final databases without naming them as
+# prerequisites (eco/eco.mk), so its stages start only once the frozen views
+# are built
+handoff: views-part views-top
+	@$(MAKE) --no-print-directory eco-late-part eco-late-views eco-late-top-views
 	@rm -rf $(HANDOFF)
 	@$(call handoff_set,$(HANDOFF)/audio_part,$(PART),audio_part,$(PART))
 	@$(call handoff_set,$(HANDOFF)/audio_shuffle,$(TOP),audio_shuffle,$(TOP))
@@ -348,7 +352,8 @@ check-top: $(TOP)/4_place.odb
 # full on each (partition before top, frozen before ECO), then the project's
 # own checks. With make -j2 the partition's sign-off runs beside the top's
 # flow, which needs only the partition's views and GDS; the four sign-off
-# runs follow one another, so no two DRC runs share the machine. Every step
+# runs follow one another (partition, top, ECO partition, ECO top), so no
+# two DRC runs share the machine. Every step
 # runs; its verdict and wall time go to build/signoff/NAME.status, and
 # signoff fails at the end unless every run says SIGNOFF PASS and the own
 # checks pass. SIGNOFF_JOBS is the thread
@@ -368,13 +373,14 @@ endef
 signoff-part: $(PART_VIEW_FILES) $(PART)/6_final.gds
 	$(call signoff_step,audio_part)
 
-signoff-part-eco: signoff-part eco-late-views eco-late-part eco-synth
-	$(call signoff_step,audio_part_eco)
-
-signoff-top: signoff-part-eco $(TOP_VIEW_FILES) $(TOP)/6_final.gds
+signoff-top: signoff-part $(TOP_VIEW_FILES) $(TOP)/6_final.gds
 	$(call signoff_step,audio_shuffle)
 
-signoff-top-eco: signoff-top eco-late-top
+signoff-part-eco: signoff-top handoff
+	@$(MAKE) --no-print-directory eco-synth
+	$(call signoff_step,audio_part_eco)
+
+signoff-top-eco: signoff-part-eco
 	$(call signoff_step,audio_shuffle_eco)
 
 signoff-checks: signoff-top-eco
