@@ -46,6 +46,8 @@ T4a   70232d2    audio_shuffle  final (sign-off RC)   -0.454    -0.454    +0.042
 T4a   70232d2    audio_shuffle  sign-off, no DRC      -0.452    -0.452    +0.042     -        -     11.701
 T4a   70232d2    audio_shuffle  hold round 0.11 ns    -0.451    -0.451    +0.104     -        -     11.701
 T4a   70232d2    both           flat timing           -0.707    -5.178    +0.018     -        -     11.701
+T4a   70232d2    audio_shuffle  sign-off DRC          -         -         -          -        0     11.701
+T4b   70232d2    audio_shuffle  detour reroute        -0.451    -0.451    +0.104     -        -     11.701
 E1    70232d2    audio_part     late ECO (sign-off)   +0.135    0.000     +0.040     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
@@ -75,6 +77,7 @@ Records:
 * :doc:`p6_part_scan`: scan hops bounded, the ECO loop counting misses, the
   fanout and drive steps, and the partition's sign-off run with DRC.
 * :doc:`t4_top_route`: three crossbar placements judged at global route, the
-  top on P6's views through its ECO, its sign-off run and flat timing.
+  top on P6's views through its ECO, its sign-off run and flat timing, its
+  DRC, and the detoured net behind the last setup miss (T4b).
 * :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
   cells, timing and sign-off run.

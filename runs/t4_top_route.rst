@@ -249,6 +249,36 @@ corner); flat setup misses only on the scan input path. From a clean
 checkout every top round holds to 0.11 ns, where T4's first rounds held to
 0.04 ns and only this last round to 0.11 ns.
 
+DRC
+---
+
+``signoff run signoff/audio_shuffle.toml --only drc --out
+build/signoff/t4_drc`` on T4's final GDS (after the hold round), with
+signoff 1.6d as in T3's run. It took 1 h 38 min of wall time (5,889 s in the
+check), against 3 h 13 min for T3's incomplete run. The machine's used
+memory, sampled every 20 s, peaked at 17.4 GB with the project's other runs
+beside it (the T4b routing runs, the ECO partition's DRC and LVS, and the
+start of a build from a clean checkout); no process of the DRC was
+stopped::
+
+    PASS  drc          3 of 3 items passed, 5889 s
+            note: black boxes, not checked inside: audio_part (passed in .../p6_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+            note: nothing fails under the pending row audio_shuffle:drc in signoff 1.6d: remove the row if its fault is mended
+
+Every deck finished, the extra ones included, with no marker. The
+partition's own run (P6) passed both DRC and LVS on the same GDS file, and
+the check found that run under build/signoff, so it took ``audio_part`` as a
+black box and checked only spacing and shorts against its metal, as the
+sign-off's documentation of its decks describes for a macro of the
+project's own. In T3's run the check read the kit's SRAM GDS inside each
+partition, whose off-grid Metal1 pins gave the 12,288 markers; that run
+did not print which earlier partition run it looked for, and it was not
+found out why none served. The ``tool:`` row ``audio_shuffle:drc`` is
+removed. The kit's density rules are not run (no
+metal fill is drawn at either level).
+
 Scan input: the detour behind the last miss (T4b)
 -------------------------------------------------
 
