@@ -2,7 +2,7 @@ Design review
 =============
 
 Rows whose tests have not yet run are marked as such in the status column. Run
-names (S1, P1, T1, B1, B2, P2, T2, P3, T3) refer to the run records.
+names (S1, P1 to P6, T1 to T4, B1, B2, E1) refer to the run records.
 
 Before design work the plan was checked by working concrete cases through it and
 recomputing its budgets. Rows R1 to R13 are the faults found then, and rows S1
@@ -139,7 +139,9 @@ and "flow run" means the implementation run that measures the figure.
        the ECO's directed case failed_hold passes on the patched RTL and
        fails on the frozen RTL (``make eco-bench``, ``make eco-bench-frozen``);
        the ECO's three cells went in on P4 without moving a cell (frozen
-       check passed); equivalence of the ECO not yet run
+       check passed); on P6 (run E1) the ECO's sign-off run passed
+       ``frozen``, ``equiv`` against the resynthesized patched RTL, the
+       patched bench with failed_hold, its gate-level runs and its goals
    * - R11
      - ``u_coef`` is 784 um wide but the band between the history memories was
        about 500 um. 124 of its pins lay under the history memories, up to
