@@ -13,15 +13,15 @@ audio_part,synth_cells,42703
 audio_part,timed_endpoints,37412
 audio_part,wire_length_um,3.60188e+06
 audio_shuffle,bench_mac_cycles,1383
-audio_shuffle,cell_area_um2,679101
+audio_shuffle,cell_area_um2,707986
 audio_shuffle,core_area_um2,1.13835e+07
 audio_shuffle,die_area_um2,1.17009e+07
 audio_shuffle,excepted_endpoints,0
 audio_shuffle,exceptions,2
-audio_shuffle,hold_slack_ns,0.027467
+audio_shuffle,hold_slack_ns,0.104135
 audio_shuffle,period_ns,8.695
-audio_shuffle,power_mw,204.502
-audio_shuffle,setup_slack_ns,-0.9233
+audio_shuffle,power_mw,155.054
+audio_shuffle,setup_slack_ns,-0.450838
 audio_shuffle,synth_cells,27409
-audio_shuffle,timed_endpoints,21554
-audio_shuffle,wire_length_um,3.02628e+06
+audio_shuffle,timed_endpoints,21676
+audio_shuffle,wire_length_um,3.29372e+06

@@ -279,6 +279,25 @@ found out why none served. The ``tool:`` row ``audio_shuffle:drc`` is
 removed. The kit's density rules are not run (no
 metal fill is drawn at either level).
 
+Figures recorded
+----------------
+
+After the DRC, ``signoff run signoff/audio_shuffle.toml --record`` with
+``--only`` every check but ``drc``, on the same final database (26 minutes,
+four threads, beside the ECO partition's DRC and the build from a clean
+checkout)::
+
+    27 passed; failed: record; open: slack, levels; not applicable: frozen, rebuilt, faults; not run: drc
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row audio_shuffle:record: remove the row
+            note: 13 figures were written to runs/signoff.csv, not compared
+    figures: cell_area_um2=7.0799e+05 wire_length_um=3.2937e+06 power_mw=155.05
+             setup_slack_ns=-0.45084 hold_slack_ns=0.10414 timed_endpoints=21676
+
+``runs/signoff.csv`` now holds T4's figures for the top (T3's were a setup
+slack of -0.923 ns and 204.5 mW, the latter with each partition at P3's
+42.6 mW), and the row ``audio_shuffle:record`` is removed.
+
 Scan input: the detour behind the last miss (T4b)
 -------------------------------------------------
 
