@@ -88,9 +88,5 @@ registers = ["u_pending.count", "u_mac.hist_tag_delay", "u_mac.coef_tag_delay", 
 reason = "unpacked arrays become memories whose constant-address writes memory_share joins into wide words, so the netlist's count[1][0] is group 4 and the RTL's is group 1"
 
 [[retimed]]
-registers = ["gen_parser[1].u_parser.state", "gen_parser[1].u_parser.history_ones"]
-reason = "the parser state is recoded one-hot by the first synth -run :fine, and parser 1 reads the ready bit that synthesis merged"
-
-[[retimed]]
 registers = ["u_sequencer.position"]
 reason = "memory_dff copies position[6:4] into the read address of write_pointer, and the copy loses its names (u_sequencer/_3483_ to _3485_)"

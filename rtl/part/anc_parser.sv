@@ -37,7 +37,10 @@ module anc_parser
     SKIP_BODY
   } parse_state_t;
 
-  parse_state_t state;
+  // Synthesis keeps the binary encoding: the one-hot recoding of the first
+  // synthesis pass left the sign-off's register comparison without partners
+  // for parser 1 (run R3)
+  (* fsm_encoding = "none" *) parse_state_t state;
 
   logic [1:0]  history_zero;
   logic [2:0]  history_ones;
