@@ -49,6 +49,7 @@ T4a   70232d2    both           flat timing           -0.707    -5.178    +0.018
 T4a   70232d2    audio_shuffle  sign-off DRC          -         -         -          -        0     11.701
 T4b   70232d2    audio_shuffle  detour reroute        -0.451    -0.451    +0.104     -        -     11.701
 E1    70232d2    audio_part     late ECO (sign-off)   +0.135    0.000     +0.040     -        -     2.349
+R3    70232d2    audio_part     rtl check, synthesis  -         -         -          -        -     -
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -79,5 +80,8 @@ Records:
 * :doc:`t4_top_route`: three crossbar placements judged at global route, the
   top on P6's views through its ECO, its sign-off run and flat timing, its
   DRC, and the detoured net behind the last setup miss (T4b).
+* :doc:`r3_rtl_fsm`: the rtl check on synthesis netlists without the parser's
+  one-hot recoding, and the attribute that keeps its encoding (RTL change at
+  edcc63a).
 * :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
   cells, timing and sign-off run.
