@@ -24,32 +24,34 @@ beside it take no cells.*
 
 ## Status
 
-The RTL is frozen at commit 70232d2: every later RTL change needs a reason
-from a report, a review row or a failing test. At that RTL the partition
-outline is 1,199.52 x 1,958.04 um (2.349 mm2) and the die 4,929.12 x
-2,373.84 um (11.70 mm2, 2.08:1), derived from the 53% starting utilization in
-the design plan. Neither level is signed off yet.
+The RTL was frozen at commit 70232d2. One change has followed, with its
+reason from the sign-off's `rtl` report: at commit edcc63a the parser's state
+register carries `(* fsm_encoding = "none" *)`, so synthesis keeps its
+binary encoding (run R3). At that RTL the partition outline is 1,199.52 x
+1,958.04 um (2.349 mm2) and the die 4,929.12 x 2,373.84 um (11.70 mm2,
+2.08:1), derived from the 53% starting utilization in the design plan.
+Neither level is signed off yet.
 
-`audio_part` (run P6): the full sign-off run, DRC included, passes 27 checks:
-setup +0.135 ns and hold +0.040 ns in both modes at every corner, clocks,
-electrical, equivalence, gate-level runs, LVS, DRC, routing, antennas,
-power (30.2 mW) and IR drop (0.045%). Its one failure was a pending row that
-no longer failed, now removed; open is the `rtl` comparison (a pairing
-problem after synthesis merged and packed registers; lockstep runs show no
-mismatch). The second full run, with that row gone and the figures
-compared, gives SIGNOFF OPEN: 29 checks pass and only `rtl` is open.
+`audio_part` (run P6, on the RTL of 70232d2): the second full sign-off run,
+DRC included, gives SIGNOFF OPEN: 29 checks pass (setup +0.135 ns and hold
++0.040 ns in both modes at every corner, clocks, electrical, equivalence,
+gate-level runs, LVS, DRC, routing, antennas, power 30.2 mW, IR drop
+0.045%), and only `rtl` is open. Run R3 traced that item to the one-hot
+recoding of parser 1's state in the first synthesis pass: on synthesis
+netlists without it, the `rtl` check passes every item. The partition has
+not yet been implemented and signed off on the RTL of edcc63a.
 
-`audio_shuffle` (run T4, on P6's views): the sign-off run of every check but
-DRC passes all but `slack` and `levels`, and three pending rows that no
-longer failed are removed. Setup misses by 0.451 ns on one endpoint, the
-scan input `test_scan_in[18]` into the easternmost partition in mode `func`;
-hold passes (+0.104 ns); port skew 0.341 ns and clock slew 38 ps are within
-their limits. `levels` waits for `audio_part` to pass. The top's DRC was not
-run on T4 (it needs the machine to itself for over three hours); T3's run
-found only off-grid Metal1 pins inside the kit's SRAM GDS (`tool:` row).
-Flat timing of both levels with extracted parasitics passes hold in both
-modes at both corners (+0.018 ns) and fails setup by 0.707 ns on the same
-scan input path.
+`audio_shuffle` (run T4, on P6's views): every check passes but `slack` and
+`levels`. DRC passes with every deck (1 h 38 min; the partition is a black
+box since P6 passed DRC and LVS on the same GDS), and the figures in
+`runs/signoff.csv` are T4's. Setup misses by 0.451 ns on one endpoint, the
+scan input `test_scan_in[18]` into the easternmost partition in mode `func`:
+a repeater net that the ECO rounds rerouted over a bank and back (run T4b
+tried rerouting it alone and on the upper layers only, without gain). Hold
+passes (+0.104 ns); port skew 0.341 ns and clock slew 38 ps are within their
+limits. `levels` waits for `audio_part` to pass. Flat timing of both levels
+with extracted parasitics passes hold in both modes at both corners
+(+0.018 ns) and fails setup by 0.707 ns on the same scan input path.
 
 A late change is carried as an ECO on the frozen partition (run E1): a
 packet that fails its checksum or BCH check writes no history, so the
@@ -58,14 +60,15 @@ model, bench and a directed case `failed_hold` are patches in `eco/` that
 `make eco-src` applies to a copy of the sources. `make eco-late-part` adds
 three cells to P6's final database without moving any of its cells and
 routes ten nets again; slack stays at +0.135 ns and hold at +0.040 ns. Its
-sign-off run (every check but mutants, rtl and DRC) passes `frozen`,
-`equiv` against the resynthesized patched RTL, the patched bench and its
-gate-level runs, and its goals. The top's ECO GDS is built; the top's ECO
-sign-off has not run.
+sign-off runs pass `frozen`, `equiv` against the resynthesized patched RTL,
+the patched bench and its gate-level runs, its goals, DRC and LVS (mutants
+and `rtl` not run on it). `make handoff` builds the hand-off sets of both
+levels, frozen and ECO. The top's ECO sign-off has not run.
 
 Every open item stands in `signoff/pending` with its figure and cause.
-`make signoff` has not yet run from a clean checkout, and release 1.0 has not
-been made.
+`make signoff` has not yet completed from a clean checkout (a run at
+edcc63a was started; see Building and testing), and release 1.0 has not been
+made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -119,9 +122,9 @@ signed off.
     make ci                                   # the test command: model tests, cases, bench, coverage and mutants, flow to placement, early sign-off
     make place-part                           # audio_part through placement
     make gds-part views-part                  # audio_part to GDS and its views
-    make handoff                              # both levels to GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+    make handoff                              # both levels, frozen and ECO, to GDS, LEF, Liberty by corner, netlist, SPEF and SDC
     make eco-bench eco-late-part              # the late change: patched bench, and the ECO on the frozen partition
-    make signoff                              # everything, the sign-off command at both levels, and the own checks
+    make signoff                              # everything, the sign-off command on both levels and the ECO, and the own checks
     make checks checks-bad                    # the own checks, and each on a broken input
     make -f tb/bench.mk sim                   # every bench run with Verilator
     python3 model/make_cases.py               # regenerate tests/cases
@@ -129,10 +132,18 @@ signed off.
 
 `make ci` passed all eight steps in a fresh clone at commit 377e7bb with an empty HOME, in about 19 minutes while the top's scan-shift check shared the machine.
 
-`make signoff` has not yet run from a clean checkout; its steps ran one by one
-in runs P3, T3 and P4. With `make -j2 NUM_CORES=6 signoff` the top's stages
-run beside the partition's routing once the partition's clock tree and
-implementation views exist, and the two sign-off runs, each with its DRC,
-follow one after the other. The DRC of the top needs most of the machine's
-48 GB, so nothing else large may run beside it. `build/` holds every result. Each stage records a hash of its inputs and is
-redone when their content changes.
+`make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
+checkout and runs the sign-off command on the four configurations in series
+(partition, top, ECO partition, ECO top), the partition's beside the top's
+flow, so that no two DRC runs share the machine; then the own checks and
+each of them on a broken input. Each run's verdict and wall time go to
+`build/signoff/NAME.status`, and the make fails unless all four say SIGNOFF
+PASS and the own checks pass. From the stage times of runs P6 and T4 the
+whole takes about ten hours on this machine, longer than the six hours
+aimed at: the partition to its final database about 3.5 h, the top's
+routing beside it and its ECO rounds after it about 2 h more, then about
+45 min for the partition's sign-off, 2 h for the top's (DRC 1 h 38 min), and
+the same again for the ECO. It has not yet completed from a clean checkout.
+Since every stage records a hash of its inputs and is redone only when
+their content changes, a stopped run picks up where it stopped. `build/`
+holds every result.
