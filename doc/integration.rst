@@ -227,8 +227,9 @@ their Metal4 supply pins, and the top's own rails take their supply from
 TopMetal1 stripes of each net every 37.8 um.
 
 At the typical corner with the activity of the full-load workload, one
-partition draws 42.6 mW (run P3) and the whole top with its four partitions
-204.5 mW (run T3, the run with ``--record``). The partition's Liberty views
+partition draws 30.2 mW (run P6; 42.6 mW in run P3, before the clock tree was
+rebuilt) and the whole top with its four partitions 155.1 mW, 120.8 mW of it
+in the partitions (run T4, the run with ``--record``). The partition's Liberty views
 carry no power, so a tool that reads them alone counts the partitions as
 nothing.
 
@@ -252,34 +253,30 @@ feed points to its own cells and to the partition pins.
    * - partition, pins to cells
      - 1%
      - 12 mV
-     - 0.072% (0.86 mV) on VSS and 0.060% (0.72 mV) on VDD, ideal supplies at its TopMetal1 pins (run P3)
+     - 0.045% (0.54 mV) on VSS and 0.042% (0.51 mV) on VDD, ideal supplies at its TopMetal1 pins (run P6)
    * - top, feed points to its cells
      - 2%
      - 24 mV
-     - 0.095% (1.14 mV) on VDD and 0.083% (0.99 mV) on VSS with the partitions drawing no current (run T3), so an estimate
+     - 0.123% (1.48 mV) on VDD and 0.096% (1.15 mV) on VSS, worst at the top's clock trunk buffers (run T4, the power check counting each partition at 30.19 mW)
    * - top, feed points to the partition pins at full load
      - 2%
      - 24 mV
-     - not run
+     - not reported apart; at most the top's worst drop, 0.123%, if the drop analysis places the partitions' current at their pins, which the check does not state
    * - both levels together
      - 3%
      - 36 mV
-     - not run
+     - 0.168% on VDD and 0.141% on VSS as the sum of the two rows above (runs T4 and P6), on the same condition
 
 The top's figure assumes feed points 200 um apart along every third strap of
 each net, 264 per net, as ``scripts/power_sources.tcl`` writes them into the
 top's sign-off configuration. The chip must feed the straps at least as
 densely for that figure to stand.
 
-Run T3 does not yet answer for the budget of the two levels together. Its full
-sign-off run started before the partition's run had recorded its power, so the
-four partitions drew no current in its IR check, and the later run that
-counted them at 42.6 mW each left the IR check out. The drop at the partition
-pins under full load, and so the sum of the two levels, has not been run. The
-next full run of the top after a partition run gives it. As a rough estimate
-only, scaling the top's drop by the whole design's power over the power the
-check counted (204.5 mW against 34.0 mW) gives about 0.6%, and the sum of both
-levels would stay under 0.7% against 3%.
+Run T3 had counted the partitions as drawing no current. Run T4's sign-off
+(every check but DRC, with ``--record``) followed P6's full run, so its power
+check counted each partition with P6's 30.19 mW; its IR check reports the
+worst drop over the top and where it lies, not the drop at each partition
+pin.
 
 Clock
 -----
