@@ -265,7 +265,7 @@ feed points to its own cells and to the partition pins.
    * - both levels together
      - 3%
      - 36 mV
-     - 0.168% on VDD and 0.141% on VSS as the sum of the two rows above (runs T4 and P6), on the same condition
+     - 0.165% on VDD and 0.141% on VSS as the sum of the two rows above (runs T4 and P6), on the same condition
 
 The top's figure assumes feed points 200 um apart along every third strap of
 each net, 264 per net, as ``scripts/power_sources.tcl`` writes them into the
