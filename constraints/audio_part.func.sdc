@@ -40,6 +40,14 @@ set_load 0.020 [all_outputs]
 # between. The route from the farthest partition is about 3.8 mm, which
 # takes 1.9 ns with a repeater every 430 um (0.2 ns a stage). With the top's
 # 4.3 ns port budget and the 0.5 ns skew they get 6.7 ns.
+#
+# The scan inputs get 7.5 ns: on the routed top of run T4 the repeaters to
+# the farthest partition took 2.65 ns, not 1.9, and 4.3 + 2.65 + 0.5 is
+# 7.45 ns. Inside the partition of run P6 the scan inputs ran through
+# hold delay cells of 0.62 ns at the slow corner that the routed hold did not
+# need (hold slack +0.285 ns at the fast corner with it, about +0.05 ns
+# without), which the 6.7 ns budget left room for, and the top missed
+# setup on test_scan_in[18] by 0.451 ns. The scan outputs keep 6.7 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -51,7 +59,7 @@ set_output_delay {*}$outside -max 2.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 set scan_inputs [get_ports {test_scan_en test_scan_in[*]}]
-set_input_delay {*}$outside -max 6.7 $scan_inputs
+set_input_delay {*}$outside -max 7.5 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 6.7 [get_ports {test_scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {test_scan_out[*]}]
