@@ -340,6 +340,20 @@ Makefile since neither gained:
    upper layers: 785, 395 and then 388 violations, the fourth pass at 388
    after 19 minutes. The run was stopped and its database dropped.
 
+Inside the partition the same path holds a second cost. From
+``u_part3/test_scan_in[2]`` the data runs through ``hold24169``, an
+sg13g2_dlygate4sd3_1 that hold repair put in before routing, and a
+buffer to the chain's first flip-flop: 0.62 ns and 0.14 ns at the slow
+corner (P6's final database and SPEF, the partition's own SDC). At the fast
+corner that path holds +0.285 ns of hold slack with the delay cell and about
++0.05 ns without it, so the routed partition does not need it; the
+partition's scan-input budget of 6.7 ns left room for it, and the view
+passes it on to the top as part of the setup time at the pin (-0.774 ns).
+The partition's SDC now gives the scan inputs 7.5 ns (4.3 ns of the top's
+port budget, the 2.65 ns that the top's repeaters took, 0.5 ns of skew),
+which leaves no room for such a cell; that needs the partition implemented
+again, which the build from a clean checkout at d1c8e69 does.
+
 So the miss stays, with T4's final database unchanged. It comes from the
 channel, not the repeaters: every planned repeater line of the top runs
 along one line through the middle of the strip north of the banks
