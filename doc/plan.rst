@@ -687,6 +687,7 @@ partition ports, mode ``func``       top side at the worst of the four positions
 inputs except the scan ports        0.47 clock-to-output + 0.45 route + 0.5 skew = 1.42  2.0 ns
 outputs except ``test_scan_out``    0.45 route + 0.37 setup + 0.5 skew = 1.32            2.0 ns
 ``test_scan_*``                     4.3 top port + 3.8 mm x 0.5 + 0.5 skew = 6.7         6.7 ns
+``test_scan_in`` (from d1c8e69)      4.3 top port + 2.65 routed (T4) + 0.5 skew = 7.45    7.5 ns
 =================================== ==================================================== ==========
 
 The 0.5 ns allows for the skew between the port registers of the two levels. The
