@@ -81,4 +81,21 @@ Not yet seen
 * The check on a routed netlist of this RTL: that needs the partition
   implemented again from synthesis, which the release build from a clean
   checkout at edcc63a does.
-* Bench, coverage and mutants at both levels on this commit: see below.
+
+Bench, coverage and mutants on the changed RTL
+----------------------------------------------
+
+``signoff run ... --only design,bench,coverage,mutants -j 3`` on edcc63a's
+RTL, beside the build from a clean checkout:
+
+=============== ======================== ==========================
+check           ``audio_part``           ``audio_shuffle``
+=============== ======================== ==========================
+design          14 of 14 passed          14 of 14 passed
+bench           12 of 12 passed, 92 s    12 of 12 passed, 104 s
+coverage        3 of 3 passed            3 of 3 passed
+mutants         2 of 2 passed, 535 s     2 of 2 passed, 1,094 s
+=============== ======================== ==========================
+
+``make ci`` in a fresh clone at 5329ef4 with an empty HOME: 8 passed,
+0 failed.
