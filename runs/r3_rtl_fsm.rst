@@ -98,4 +98,4 @@ mutants         2 of 2 passed, 535 s     2 of 2 passed, 1,094 s
 =============== ======================== ==========================
 
 ``make ci`` in a fresh clone at 5329ef4 with an empty HOME: 8 passed,
-0 failed.
+0 failed, in 1,106 s (three threads, beside the clean build).

@@ -53,7 +53,6 @@ if {[check_antennas]} {
 # their slew limit and 27% over their capacitance limit on the extracted
 # wires, so the repair aims 20% under both
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 # The top times its partitions through their views, whose clock pin lumps
 # the partition's internal clock wire: flat, the paths from partition
 # outputs into the banks read hold 0.07 ns worse than against the views at
@@ -63,6 +62,76 @@ if {$design eq "audio_shuffle"} {
 } else {
   set hold_margin 0.04
 }
+
+# Hold delay cells that the routed hold no longer needs, on failing setup
+# paths. Hold repair before routing works on estimated wires with a wider
+# margin and may break setup to do it; in run P6 each scan input of the
+# partition kept an sg13g2_dlygate4sd3_1 of 0.62 ns (slow corner) with
+# +0.285 ns of routed hold slack through it, where the cell itself gave
+# 0.235 ns.
+proc hold_report {pin} {
+  set ::eco_hold_pin $pin
+  sta::with_output_to_variable text {
+    report_checks -path_delay min -through $::eco_hold_pin -corner fast -digits 4
+  }
+  return $text
+}
+# The paths are read out in full first: a report in between frees them
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
+  foreach pin [[$path_end path] pins] {
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)/X$} $name -> inst_name] || [dict exists $candidates $inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      dict set candidates $inst_name $name
+    }
+  }
+}
+# Each candidate takes the fastest cell of the ladder that keeps its hold
+# slack at the margin, on the same wires; with none it stays as it is.
+# remove_buffers keeps a buffer on a port net, where the partition's sit.
+proc hold_slack {pin} {
+  set text [hold_report $pin]
+  if {![regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
+    return ""
+  }
+  return $slack
+}
+set ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set swapped 0
+dict for {inst_name name} $candidates {
+  set inst [$block findInst $inst_name]
+  set original [$inst getMaster]
+  set before_slack [hold_slack [get_pins $name]]
+  if {$before_slack eq ""} {
+    puts "eco: $inst_name kept, no hold path read through it"
+    continue
+  }
+  set chosen ""
+  foreach cell $ladder {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set slack [hold_slack [get_pins $name]]
+    if {$slack ne "" && $slack >= $hold_margin} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster $original
+  } else {
+    incr swapped
+    puts [format "eco: %s %s -> %s, hold slack %.3f -> %.3f ns" $inst_name [$original getName] $chosen $before_slack $slack]
+  }
+}
+puts "eco: $swapped of [dict size $candidates] hold delay cells on failing setup paths made faster"
+
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing ${tag}_repaired
 
