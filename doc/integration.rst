@@ -386,8 +386,8 @@ pins, so they get the top's 4.3 ns (10 ns in ``shift``) plus that route and the
 skew. The Design plan derives these figures (section Wires and port budgets).
 The scan inputs got 7.5 ns at commit d1c8e69: the top's routed repeaters to
 the farthest partition took 2.65 ns in run T4, not the 1.9 ns planned, and
-the 6.7 ns had left the partition room for hold delay cells on its scan
-inputs that the routed hold did not need (runs P6 and T4).
+the partition's scan inputs carried hold delay cells that the routed hold
+did not need (runs P6 and T4), which the ECO rounds now make faster.
 In run P3 the partition's port registers were within 0.324 ns of the mean at
 the slow corner, against the 0.5 ns allowed.
 

@@ -349,10 +349,21 @@ corner that path holds +0.285 ns of hold slack with the delay cell and about
 +0.05 ns without it, so the routed partition does not need it; the
 partition's scan-input budget of 6.7 ns left room for it, and the view
 passes it on to the top as part of the setup time at the pin (-0.774 ns).
-The partition's SDC now gives the scan inputs 7.5 ns (4.3 ns of the top's
-port budget, the 2.65 ns that the top's repeaters took, 0.5 ns of skew),
-which leaves no room for such a cell; that needs the partition implemented
-again, which the build from a clean checkout at d1c8e69 does.
+Two changes follow. The partition's SDC gives the scan inputs 7.5 ns
+(4.3 ns of the top's port budget, the 2.65 ns that the top's repeaters took,
+0.5 ns of skew; commit d1c8e69), so that a scan input with such a cell fails
+setup inside the partition too. That alone does not keep the cell out: the
+hold repair at the clock-tree stage may break setup (on the clean build's
+clock-tree database the four scan inputs again had sg13g2_dlygate4sd3_1
+cells, at -0.40 to -0.60 ns of setup). So each ECO round now gives a hold
+delay cell on a failing setup path the fastest of sg13g2_buf_2,
+sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1 that keeps its hold slack at
+the margin on the routed wires (``flow/scripts/eco.tcl``, commit ef44378).
+Tried on a copy of P6's final database with the 7.5 ns budget, the round
+made all four sg13g2_buf_2, with hold slack 0.044 to 0.090 ns through them,
+and its repair ended at setup +0.007 ns and hold +0.040 ns (on the
+estimated wires of the changed nets). Both need the partition implemented
+again, which the build from a clean checkout does.
 
 So the miss stays, with T4's final database unchanged. It comes from the
 channel, not the repeaters: every planned repeater line of the top runs
