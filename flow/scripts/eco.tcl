@@ -76,26 +76,11 @@ proc hold_report {pin} {
   }
   return $text
 }
-# The paths are read out in full first: a report in between frees them
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
-  foreach pin [[$path_end path] pins] {
-    if {$pin eq "NULL"} {
-      continue
-    }
-    set name [get_full_name $pin]
-    if {![regexp {^(.*)/X$} $name -> inst_name] || [dict exists $candidates $inst_name]} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      dict set candidates $inst_name $name
-    }
-  }
-}
-# Each candidate takes the fastest cell of the ladder that keeps its hold
-# slack at the margin, on the same wires; with none it stays as it is.
-# remove_buffers keeps a buffer on a port net, where the partition's sit.
+# Each hold delay cell on a failing setup path takes the fastest cell of the
+# ladder that keeps its hold slack at the margin, on the same wires; with
+# none it stays as it is. remove_buffers keeps a buffer on a port net, where
+# the partition's sit. The paths are read out in full first, since a report
+# in between frees them.
 proc hold_slack {pin} {
   set text [hold_report $pin]
   if {![regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
@@ -103,36 +88,63 @@ proc hold_slack {pin} {
   }
   return $slack
 }
-set ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set swapped 0
-dict for {inst_name name} $candidates {
-  set inst [$block findInst $inst_name]
-  set original [$inst getMaster]
-  set before_slack [hold_slack [get_pins $name]]
-  if {$before_slack eq ""} {
-    puts "eco: $inst_name kept, no hold path read through it"
-    continue
-  }
-  set chosen ""
-  foreach cell $ladder {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    set slack [hold_slack [get_pins $name]]
-    if {$slack ne "" && $slack >= $hold_margin} {
-      set chosen $cell
-      break
+proc faster_hold_cells {stage hold_margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
+    foreach pin [[$path_end path] pins] {
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {![regexp {^(.*)/X$} $name -> inst_name] || [dict exists $candidates $inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        dict set candidates $inst_name $name
+      }
     }
   }
-  if {$chosen eq ""} {
-    $inst swapMaster $original
-  } else {
-    incr swapped
-    puts [format "eco: %s %s -> %s, hold slack %.3f -> %.3f ns" $inst_name [$original getName] $chosen $before_slack $slack]
+  set swapped 0
+  dict for {inst_name name} $candidates {
+    set inst [$block findInst $inst_name]
+    set original [$inst getMaster]
+    set before_slack [hold_slack [get_pins $name]]
+    if {$before_slack eq ""} {
+      puts "eco: $inst_name kept, no hold path read through it"
+      continue
+    }
+    set chosen ""
+    foreach cell {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+      if {$cell eq [$original getName]} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set slack [hold_slack [get_pins $name]]
+      if {$slack ne "" && $slack >= $hold_margin} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $inst swapMaster $original
+    } else {
+      incr swapped
+      puts [format "eco: %s %s -> %s, hold slack %.3f -> %.3f ns" $inst_name [$original getName] $chosen $before_slack $slack]
+    }
   }
+  puts "eco: $stage, $swapped of [dict size $candidates] hold delay cells on failing setup paths made faster"
 }
-puts "eco: $swapped of [dict size $candidates] hold delay cells on failing setup paths made faster"
+faster_hold_cells "before the setup repair" $hold_margin
 
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# The hold repair takes sg13g2_dlygate4sd3_1 even for a few picoseconds and
+# may break setup with it: on the clean build's partition one round put one
+# on a scan input for a hold deficit of 0.04 ns and left setup at -0.45 ns.
+# Its cells on failing setup paths are trimmed the same way.
+faster_hold_cells "after the hold repair" $hold_margin
 report_stage_timing ${tag}_repaired
 
 # Only new and resized cells move while the rest stays locked
