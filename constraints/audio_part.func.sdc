@@ -41,13 +41,15 @@ set_load 0.020 [all_outputs]
 # takes 1.9 ns with a repeater every 430 um (0.2 ns a stage). With the top's
 # 4.3 ns port budget and the 0.5 ns skew they get 6.7 ns.
 #
-# The scan inputs get 7.5 ns: on the routed top of run T4 the repeaters to
-# the farthest partition took 2.65 ns, not 1.9, and 4.3 + 2.65 + 0.5 is
-# 7.45 ns. Inside the partition of run P6 the scan inputs ran through
-# hold delay cells of 0.62 ns at the slow corner that the routed hold did not
-# need (hold slack +0.285 ns at the fast corner with it, about +0.05 ns
-# without), which the 6.7 ns budget left room for, and the top missed
-# setup on test_scan_in[18] by 0.451 ns. The scan outputs keep 6.7 ns.
+# The scan inputs get 7.2 ns. On the routed top of run T4 the repeaters to
+# the farthest partition took 2.65 ns, not 1.9, and the top missed setup on
+# test_scan_in[18] by 0.451 ns, partly on a 0.62 ns hold delay cell inside
+# the partition that the routed hold did not need (the ECO rounds now make
+# such cells faster). 4.3 + 2.65 + 0.5 would be 7.45 ns, but with 7.5 ns an ECO
+# round on the partition of the build from a clean checkout (run C1) left
+# test_scan_in[2] and test_scan_in[0] 0.08 and 0.03 ns short, behind the
+# buffers and hold cells that their first flip-flops need; 7.2 ns leaves
+# them about 0.2 ns. The scan outputs keep 6.7 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -59,7 +61,7 @@ set_output_delay {*}$outside -max 2.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 set scan_inputs [get_ports {test_scan_en test_scan_in[*]}]
-set_input_delay {*}$outside -max 7.5 $scan_inputs
+set_input_delay {*}$outside -max 7.2 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 6.7 [get_ports {test_scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {test_scan_out[*]}]

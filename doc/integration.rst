@@ -368,7 +368,7 @@ and its sign-off configuration holds the SDC to them.
      - 2.0
    * - ``test_scan_en``, ``test_scan_in``
      - func
-     - 7.5 (6.7 up to run P6)
+     - 7.2 (6.7 up to run P6)
      - -
    * - ``test_scan_out``
      - func
@@ -384,7 +384,7 @@ the bank, and 0.5 ns of skew between the port registers of the two levels. The
 scan ports have no register in the top and run up to 3.8 mm to the top's west
 pins, so they get the top's 4.3 ns (10 ns in ``shift``) plus that route and the
 skew. The Design plan derives these figures (section Wires and port budgets).
-The scan inputs got 7.5 ns at commit d1c8e69: the top's routed repeaters to
+The scan inputs got 7.2 ns: the top's routed repeaters to
 the farthest partition took 2.65 ns in run T4, not the 1.9 ns planned, and
 the partition's scan inputs carried hold delay cells that the routed hold
 did not need (runs P6 and T4), which the ECO rounds now make faster.

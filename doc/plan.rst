@@ -687,8 +687,13 @@ partition ports, mode ``func``       top side at the worst of the four positions
 inputs except the scan ports        0.47 clock-to-output + 0.45 route + 0.5 skew = 1.42  2.0 ns
 outputs except ``test_scan_out``    0.45 route + 0.37 setup + 0.5 skew = 1.32            2.0 ns
 ``test_scan_*``                     4.3 top port + 3.8 mm x 0.5 + 0.5 skew = 6.7         6.7 ns
-``test_scan_in`` (from d1c8e69)      4.3 top port + 2.65 routed (T4) + 0.5 skew = 7.45    7.5 ns
+``test_scan_in`` (run C2 onwards)    4.3 top port + 2.65 routed (T4) + 0.5 skew = 7.45    7.2 ns
 =================================== ==================================================== ==========
+
+The scan inputs take 7.2 ns rather than the 7.45 ns of the sum: with 7.5 ns
+an ECO round of run C1 left two scan inputs of the partition 0.03 and 0.08 ns
+short behind the buffers and hold cells that their first flip-flops need
+(the reason stands in the partition's SDC).
 
 The 0.5 ns allows for the skew between the port registers of the two levels. The
 partition side is one register and at most 50 um of wire, under 0.6 ns, so it

@@ -38,7 +38,7 @@ load_ff = 20
 [[timing.port]]
 name = "test_scan_*"
 modes = ["func"]
-input_ns = [0.0, 7.5]
+input_ns = [0.0, 7.2]
 output_ns = [0.0, 6.7]
 driver = "sg13g2_buf_4"
 load_ff = 20

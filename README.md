@@ -75,7 +75,7 @@ made.
 | main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.135 ns; top sign-off: WNS -0.451 ns, one endpoint (scan input); flat -0.707 ns on the same path | P6, T4 |
 | hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top sign-off +0.104 ns; flat +0.018 ns | P6, T4 |
 | SRAM clock advance | about 0.9 ns, slow corner | partition 0.963 ns slow, 0.414 ns fast as the mean of the three (routed, project script; the latest 0.71 ns); banks 0.83 to 0.84 ns slow (clock-tree stage) | P6, T4 |
-| port budgets | partition 2.0 ns, scan 6.7 ns (scan inputs 7.5 ns from commit d1c8e69); top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.156 ns partition, 0.341 ns top (sign-off) | P6, T4 |
+| port budgets | partition 2.0 ns, scan 6.7 ns (scan inputs 7.2 ns from run C2); top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.156 ns partition, 0.341 ns top (sign-off) | P6, T4 |
 | throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2 |
 | partition size | about 17,000 cells planned | 39,675 logic cells, 9,202 registers (`LANES` = 2) | S1 |
 | top's own logic | about 13,000 cells planned | 23,701 cells | S1 |
