@@ -1,11 +1,11 @@
-C1: make signoff from a clean checkout (in progress)
-====================================================
+C1: make signoff from a clean checkout, stopped
+===============================================
 
 ``make -j2 NUM_CORES=6 signoff`` in a fresh clone under /var/cache, with an
-empty build/ folder, on this machine (15 cores, 47 GB). It is the run meant
-for release 1.0. This record holds what it did up to the end of the session
-in which it started; it is picked up in the next one, where make redoes only
-the stages whose inputs changed.
+empty build/ folder, on this machine (15 cores, 47 GB). It was meant for
+release 1.0, and was stopped in the partition's ECO stage when its scan-input
+budget proved too tight; run C2 started afresh at c469d93 (7.2 ns). Its
+stage times and its ECO rounds are kept here.
 
 History of the run
 ------------------
@@ -73,4 +73,15 @@ made it an sg13g2_dlygate4sd1_1 before its setup repair, and its hold repair
 put two more on other scan inputs. Commit 2bc1888 trims the hold repair's
 own cells the same way after it. Tried on round 1's database (a copy), that
 round ended at setup -0.082 ns and hold +0.040 ns on its estimated wires.
-The ECO stage was then redone from the routed database at 2bc1888.
+The ECO stage was then redone from the routed database at 2bc1888. Its
+first round, extracted by hand after the run was stopped (slow corner,
+sign-off's corners and parasitics as in every round)::
+
+    wns_slow_ns -0.055   setup_violations 1   (test_scan_in[0])
+    whs_fast_ns  0.039   hold_violations  0   electrical_violations 3
+    test_scan_in[1] +0.018 ns, test_scan_in[2] +0.029 ns
+
+So with the trim the rounds no longer break setup by half a nanosecond, but
+the 7.5 ns budget leaves the first flip-flops of the scan chains too little
+room for the buffers and hold delay they need. The budget went to 7.2 ns
+(c469d93) and the run was stopped at 05:06 for run C2.

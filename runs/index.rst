@@ -83,7 +83,9 @@ Records:
 * :doc:`r3_rtl_fsm`: the rtl check on synthesis netlists without the parser's
   one-hot recoding, and the attribute that keeps its encoding (RTL change at
   edcc63a).
-* :doc:`c1_clean_build`: ``make signoff`` from a clean checkout, the run meant
-  for release 1.0 (in progress).
+* :doc:`c1_clean_build`: ``make signoff`` from a clean checkout, stopped in the
+  partition's ECO stage when the 7.5 ns scan-input budget proved too tight;
+  its stage times. Run C2 starts again at c469d93 (in progress at the end of
+  the session; no record yet).
 * :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
   cells, timing and sign-off run.
