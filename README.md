@@ -66,9 +66,15 @@ and `rtl` not run on it). `make handoff` builds the hand-off sets of both
 levels, frozen and ECO. The top's ECO sign-off has not run.
 
 Every open item stands in `signoff/pending` with its figure and cause.
-`make signoff` has not yet completed from a clean checkout (a run at
-edcc63a was started; see Building and testing), and release 1.0 has not been
-made.
+Since P6 and T4 three changes wait for their first implementation: the
+RTL attribute of R3 (edcc63a), a scan-input budget of 7.2 ns for the
+partition (c469d93; 6.7 ns before), and ECO rounds that give hold delay
+cells on failing setup paths the fastest cell that keeps their routed hold
+(ef44378, 2bc1888). A build from a clean checkout with them (run C1) was
+stopped in the partition's ECO stage when a 7.5 ns budget proved too tight;
+run C2 started again from a clean checkout at c469d93 and goes on beyond
+this record. `make signoff` has not yet completed from a clean checkout, and
+release 1.0 has not been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -138,12 +144,15 @@ checkout and runs the sign-off command on the four configurations in series
 flow, so that no two DRC runs share the machine; then the own checks and
 each of them on a broken input. Each run's verdict and wall time go to
 `build/signoff/NAME.status`, and the make fails unless all four say SIGNOFF
-PASS and the own checks pass. From the stage times of runs P6 and T4 the
-whole takes about ten hours on this machine, longer than the six hours
-aimed at: the partition to its final database about 3.5 h, the top's
-routing beside it and its ECO rounds after it about 2 h more, then about
-45 min for the partition's sign-off, 2 h for the top's (DRC 1 h 38 min), and
-the same again for the ECO. It has not yet completed from a clean checkout.
+PASS and the own checks pass. Measured in run C1 (six threads a stage),
+each level takes about an hour from synthesis to detailed routing, the two
+side by side, and the partition's ECO rounds about 12 minutes each; the
+top's ECO then follows the partition's final views. From those and the
+sign-off runs of P6, T4 and E1 the whole takes about nine to ten hours on
+this machine, longer than the six hours aimed at: about 3.5 h to both
+final databases, then in series about 45 min for the partition's sign-off
+(beside the top's ECO), 2 h for the top's (its DRC 1 h 38 min), 1 h for the
+ECO partition's and 2 h for the ECO top's, and 40 min of own checks. It has not yet completed from a clean checkout.
 Since every stage records a hash of its inputs and is redone only when
 their content changes, a stopped run picks up where it stopped. `build/`
 holds every result.
