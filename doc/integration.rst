@@ -578,22 +578,22 @@ What has been run
      - run T4 on P6's views (T3 before it)
    * - full sign-off run
      - P6, DRC included: 27 checks pass, ``rtl`` open; its one failure a pending row that no longer failed, removed since
-     - T4, every check but DRC: ``slack`` and ``levels`` open, three pending rows that no longer failed removed since
+     - T4, every check but DRC with ``--record`` (27 pass, ``slack`` and ``levels`` open), and DRC alone (pass)
    * - setup, slow corner, sign-off
      - +0.135 ns (P6)
-     - -0.452 ns on one scan input, against the partition's views (T4)
+     - -0.451 ns on one scan input, against the partition's views (T4)
    * - hold, sign-off
      - +0.040 ns, fast corner (P6)
-     - +0.042 ns, fast corner (T4)
+     - +0.104 ns, fast corner (T4, after the hold round at 0.11 ns)
    * - port register skew, slow corner
      - 0.156 ns, limit 0.5 ns (P6)
      - 0.341 ns, limit 0.5 ns (T4)
    * - static IR drop
      - 0.045% (P6)
-     - 0.095% with the partitions at no current (T3; the T4 run's own figure passed the check)
+     - 0.123% on VDD, 0.096% on VSS, the partitions at 30.19 mW each (T4)
    * - DRC
      - no violation (P4, P6; the kit's SRAM a black box)
-     - T3: only off-grid Metal1 pins inside the kit's SRAM GDS; not run on T4
+     - no violation, every deck (T4; the partition a black box checked by its own run, 1 h 38 min)
    * - LVS
      - passed (P6)
      - passed (T4), the partition a black box checked by its own run
@@ -608,14 +608,17 @@ What has been run
      - passed, frozen RTL
    * - flat timing of both levels
      - -
-     - failed (T4): setup -0.717 ns on the same scan input, hold -0.027 ns (fast) from partition outputs into the banks
+     - failed (T4): setup -0.707 ns on the same scan input; hold passes in both modes at both corners (+0.018 ns)
    * - IR drop of both levels together
-     - not run
-     - not run
+     - 0.045% inside (P6)
+     - 0.165% on VDD as the sum with the top's worst (T4), see Static IR drop
    * - late change (ECO)
-     - run E1 on P6: frozen, equiv, bench, gate-level runs, slack pass; mutants, rtl, DRC not run
-     - the top's GDS with the ECO partition built; its sign-off not run
+     - run E1 on P6: frozen, equiv, bench, gate-level runs, slack, DRC and LVS pass; mutants and rtl not run
+     - the top's GDS and timing views with the ECO partition built; its sign-off not run
 
 Every open item stands in ``signoff/pending`` with its figure. The top's
 sign-off timing rests on the partition's timing views, so it stays an estimate
-until the flat timing passes.
+until the flat timing passes. None of these runs has the RTL of edcc63a, the
+scan-input budget of 7.2 ns or the ECO rounds' hold-cell trim; run C2, a
+build from a clean checkout with all three, had not finished when this was
+written.
