@@ -85,7 +85,8 @@ Records:
   edcc63a).
 * :doc:`c1_clean_build`: ``make signoff`` from a clean checkout, stopped in the
   partition's ECO stage when the 7.5 ns scan-input budget proved too tight;
-  its stage times. Run C2 starts again at c469d93 (in progress at the end of
-  the session; no record yet).
+  its stage times.
+* :doc:`c2_clean_build`: ``make signoff`` from a clean checkout at c469d93,
+  the run meant for release 1.0 (in progress).
 * :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
   cells, timing and sign-off run.
