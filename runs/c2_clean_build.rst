@@ -35,7 +35,10 @@ Figures so far
   (+0.144, +0.154 ns).
 * Partition routed with no violation; the ECO stage's round 0 on the
   extracted database: setup +0.046 ns, hold +0.044 ns, no failing endpoint,
-  17 slew, capacitance or fanout misses, which the rounds repair.
+  17 slew, capacitance or fanout misses, which the rounds repair. Round 1:
+  setup +0.045 ns, hold +0.044 ns, 3 misses left, no failing endpoint; no
+  hold delay cell stood on a failing setup path, so the trim changed
+  nothing.
 * Top at global route: 129 overflows, 106 of them on Metal5 (C1: 87,
   T4: 74); setup +0.042 ns and hold -0.079 ns before its ECO. Routed with no
   violation in 29 minutes.
