@@ -23,10 +23,24 @@ CHECK_PART_CHAINS ?= build/audio_part/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= build/audio_shuffle/reports/scan_chains.txt
 
 .PHONY: checks checks-bad scan-shift-part scan-shift-top four-state-part four-state-top flat-timing \
-        flat-timing-estimate clock-figures-part clock-figures-top scan-shift-part-bad four-state-part-bad \
+        flat-timing-estimate flat-timing-eco clock-figures-part clock-figures-top scan-shift-part-bad four-state-part-bad \
         four-state-top-bad flat-timing-bad clock-figures-part-bad
 
-checks: scan-shift-part scan-shift-top four-state-part four-state-top flat-timing clock-figures-part clock-figures-top
+# Every check runs, one after another, whatever an earlier one gives; the
+# target fails at the end and names each check that failed
+CHECK_LIST := scan-shift-part scan-shift-top four-state-part four-state-top clock-figures-part clock-figures-top \
+              flat-timing flat-timing-eco
+CHECK_BAD_LIST := scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad
+
+define check_all
+@failed=""; for check in $(1); do \
+  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "FAIL $@:$$failed"; exit 1; fi; echo "PASS $@: $(1)"
+endef
+
+checks:
+	$(call check_all,$(CHECK_LIST))
 
 # Netlist of an earlier stage's database
 $(CHECKS_DIR)/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb $(CHECKS)/write_netlist.tcl
@@ -52,6 +66,14 @@ four-state-top:
 # a clock tree or parasitics
 flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 	$(CHECKS)/flat_timing.sh $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PART_SPEF)
+
+# Flat timing of the top with the late ECO's partition in all four places:
+# the top's layout is the frozen one, so its netlist and SPEF serve
+CHECK_ECO_PART_NETLIST ?= build/eco/audio_part/6_final.v
+CHECK_ECO_PART_SPEF ?= build/eco/audio_part/6_final.spef
+
+flat-timing-eco: $(CHECK_TOP_NETLIST) $(CHECK_ECO_PART_NETLIST)
+	$(CHECKS)/flat_timing.sh $(CHECK_TOP_NETLIST) $(CHECK_ECO_PART_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_ECO_PART_SPEF)
 
 FLAT_ESTIMATE = --no-spef $(if $(filter 2_% 3_% 4_%,$(CHECK_STAGE)),--ideal)
 
@@ -80,7 +102,8 @@ else \
 fi
 endef
 
-checks-bad: scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad
+checks-bad:
+	$(call check_all,$(CHECK_BAD_LIST))
 
 scan-shift-part-bad: $(CHECK_PART_NETLIST)
 	$(CHECKS)/break_input.sh chain $(CHECK_PART_NETLIST) $(CHECKS_DIR)/audio_part_cut.v
