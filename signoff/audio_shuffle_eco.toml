@@ -25,6 +25,16 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
+# The ECO top's GDS is the frozen top's GDS streamed again with the ECO
+# partition's cell: every shape of the top's own is the same, and the
+# partition is a black box here, checked by its own run (audio_part_eco,
+# every deck, the extra rules too). The extra rules of the top's own shapes
+# are run by the frozen top's sign-off (audio_shuffle), so this run takes
+# the kit's main rules only, as the sign-off command's release bars do over
+# 10,000 cells; it saves about an hour of the release run
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/audio_shuffle.func.sdc"]
