@@ -152,7 +152,8 @@ abstract-part: $(PART_VIEW_FILES)
 # in the log lines, $(4) LEF and $(5) GDS of the macros, $(6) environment of
 # the ECO and final stages, $(7) a script of the level's own run on the
 # clock-tree database before global routing, $(8) the clock-tree script and
-# $(9) the global-routing script
+# $(9) the global-routing script, $(10) the script of the extra repair round
+# after the drive repair
 define back_end
 $(1)/5_cts.inputs: $(1)/4_place.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/$(8).tcl constraints/$(notdir $(1)).func.sdc FORCE
 	$$(stamp)
@@ -174,7 +175,8 @@ $(1)/6_2_route.odb: $(1)/6_2_route.inputs
 	$$(call run,route-$(3),$(2) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/route.tcl,$(1)/logs/6_2_route.log)
 
 $(1)/6_3_eco.inputs: $(1)/6_2_route.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl \
-                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh $(SCRIPTS)/eco_fanout.tcl $(SCRIPTS)/eco_drive.tcl FORCE
+                     $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_loop.sh $(SCRIPTS)/eco_fanout.tcl $(SCRIPTS)/eco_drive.tcl \
+                     $(SCRIPTS)/$(10) FORCE
 	$$(stamp)
 
 # Repair rounds, then copies of the drivers that antenna diodes took over
@@ -195,7 +197,7 @@ $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	@if [ "$$$$(awk '$$$$1 == "setup_violations" || $$$$1 == "hold_violations" {n += $$$$2} END {print n + 0}' \
 	      $(1)/reports/eco_after_in_timing.txt)" -gt 0 ]; then \
 	  $(6) ECO_IN=$(1)/6_3_eco.odb ECO_TAG=eco_after_in ECO_OUT=$(1)/6_3_eco.odb $(OPENROAD) -no_init -no_splash -exit \
-	    $(SCRIPTS)/eco.tcl > $(1)/logs/6_3_eco_after.log 2>&1 || { tail -30 $(1)/logs/6_3_eco_after.log; exit 1; }; \
+	    $(SCRIPTS)/$(10) > $(1)/logs/6_3_eco_after.log 2>&1 || { tail -30 $(1)/logs/6_3_eco_after.log; exit 1; }; \
 	  echo "eco-after-$(3): one more repair round for the endpoints failing after the drive repair"; \
 	fi
 
@@ -226,7 +228,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 PYTHON_EXE ?= python3
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds,$(PART_ENV),,cts,grt))
+$(eval $(call back_end,$(PART),$(PART_ENV),part,$(SRAM_VIEWS)/lef/$(SRAM_1P).lef,$(SRAM_VIEWS)/gds/$(SRAM_1P).gds,$(PART_ENV),,cts,grt,eco.tcl))
 
 cts-part: $(PART)/5_cts.odb
 grt-part: $(PART)/6_1_grt.odb
@@ -282,7 +284,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 
 place-top: $(TOP)/4_place.odb
 
-$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds,$(TOP_LATE_ENV),edge_diodes,top_cts,top_grt))
+$(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(CURDIR)/$(PART)/audio_part.lef,$(SRAM_VIEWS)/gds/$(SRAM_2P).gds $(PART)/6_final.gds,$(TOP_LATE_ENV),edge_diodes,top_cts,top_grt,eco_after.tcl))
 
 # The top's tree has a trunk of its own (top_tree.tcl) and lines the
 # partitions up by their mean register arrival; its
@@ -353,7 +355,8 @@ check-top: $(TOP)/4_place.odb
 # own checks. With make -j2 the partition's sign-off runs beside the top's
 # flow, which needs only the partition's views and GDS; the four sign-off
 # runs follow one another (partition, top, ECO partition, ECO top), so no
-# two DRC runs share the machine. Every step
+# two DRC runs share the machine, and the own checks run beside them once
+# the hand-off sets are built. Every step
 # runs; its verdict and wall time go to build/signoff/NAME.status, and
 # signoff fails at the end unless every run says SIGNOFF PASS and the own
 # checks pass. SIGNOFF_JOBS is the thread
@@ -383,14 +386,16 @@ signoff-part-eco: signoff-top handoff
 signoff-top-eco: signoff-part-eco
 	$(call signoff_step,audio_shuffle_eco)
 
-signoff-checks: signoff-top-eco
+# The own checks need the final databases and views alone, so they run
+# beside the sign-off runs once the hand-off sets are built
+signoff-checks: handoff
 	@start=$$(date +%s); failed=0; \
 	for step in checks checks-bad; do \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=1; echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$failed $$(( $$(date +%s) - start )) own checks" > build/signoff/checks.status
 
-signoff: handoff signoff-checks
+signoff: handoff signoff-top-eco signoff-checks
 	@echo "step                 failed  wall_s  verdict"; \
 	failed=0; \
 	for step in audio_part audio_part_eco audio_shuffle audio_shuffle_eco checks; do \

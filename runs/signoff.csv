@@ -1,17 +1,17 @@
 name,figure,value
 audio_part,bench_mac_cycles,1383
-audio_part,cell_area_um2,1.03877e+06
+audio_part,cell_area_um2,1.03631e+06
 audio_part,core_area_um2,2.32092e+06
 audio_part,die_area_um2,2.34871e+06
 audio_part,excepted_endpoints,0
 audio_part,exceptions,2
-audio_part,hold_slack_ns,0.040107
+audio_part,hold_slack_ns,0.043627
 audio_part,period_ns,8.695
-audio_part,power_mw,30.1897
-audio_part,setup_slack_ns,0.135245
-audio_part,synth_cells,42703
-audio_part,timed_endpoints,37412
-audio_part,wire_length_um,3.60188e+06
+audio_part,power_mw,30.0949
+audio_part,setup_slack_ns,0.045821
+audio_part,synth_cells,42720
+audio_part,timed_endpoints,37388
+audio_part,wire_length_um,3.50867e+06
 audio_shuffle,bench_mac_cycles,1383
 audio_shuffle,cell_area_um2,707986
 audio_shuffle,core_area_um2,1.13835e+07
