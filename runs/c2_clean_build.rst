@@ -80,6 +80,70 @@ extracted top: setup -1.780 ns (273 endpoints, the worst from
 -0.152 ns (39 endpoints), 24 electrical misses; T4's round 0 had read
 -1.865 ns and -0.189 ns.
 
+The top's ECO stage
+-------------------
+
+Each round as at the partition, against the routed partition's views::
+
+    round 0   setup -1.780 ns  TNS -127.204   hold -0.152 ns   24 electrical   273 setup, 39 hold endpoints
+    round 1   setup -3.743 ns  TNS  -46.810   hold +0.090 ns    9               73 setup
+    round 2   setup -0.342 ns  TNS   -0.612   hold +0.110 ns    1                8 setup
+    round 3   setup -0.342 ns  TNS   -1.475   hold +0.110 ns    1                9 setup   gained nothing: round 2 kept
+
+Round 1's worst path is the pattern of T4: a repair gate (an
+sg13g2_nor2_2 in the crossbar) left driving 0.46 pF of routed wire at
+2.9 ns of slew, which the next round mends. The fanout step then copied 6
+drivers that antenna diodes took over the limit (242 s), and the drive
+repair added 7 buffers (471 s). After it, on the extracted wires: setup
+-0.340 ns with 8 endpoints failing, hold +0.110 ns, no electrical miss.
+
+The extra round that follows (``eco.tcl`` again) stopped in its setup
+repair at 08:17 with RSZ-0074: the resizer's rebuffering move builds each
+net's tree from the incremental global routes, and for net
+``u_house/_0286_`` those reached 1 of its 4 pins. Make deleted the ECO
+database as the recipe failed, and the run ended. The same commands on a
+copy of the kept round-2 database (fanout, extraction, drive, extraction,
+each with the Makefile's environment and six threads) gave the same
+figures to the picosecond, and the stock extra round stopped at the same
+net. Commit 2245f6e gives the top's extra round a script of its own,
+``flow/scripts/eco_after.tcl``: ``eco.tcl`` with its setup repair taken again
+without buffering moves when the resizer stops. On the copy it repaired 8
+of the 9 endpoints by sizing 3 cells and swapping pins on 4, and left
+``test_scan_in[18]`` at -0.340 ns on its estimated wires. The script is a
+prerequisite of the top's ECO stage only, so the partition's stamps did not
+change.
+
+To keep the run within the session, the fanout, drive and extra-round
+results of that copy were put in place of the deleted database (the
+commands and scripts are the Makefile's, at 2245f6e, on the database make
+had kept), and make was started again at 08:49 at 2245f6e; it took the
+top's ECO database as current and went on from the final stage. This
+stage of the run was therefore not made by make in one piece; every other
+stage was.
+
+The flow's final report on the top (extracted, the sign-off's corners):
+setup -0.340 ns at ``u_part3/test_scan_in[2]`` (from ``test_scan_in[18]``),
+-0.075 ns at ``g_stream[7].u_formatter/fetch_valid`` and -0.001 ns at
+``g_stream[3].u_formatter/in_sample`` (both from ``u_reset/clear_done``);
+hold +0.110 ns at the fast corner. The scan-input path is T4's: the
+repeater ``net15481_east_repeater_0`` drives 0.424 pF of wire and the next
+stage takes 0.792 ns.
+
+The partition's first sign-off
+------------------------------
+
+``signoff/audio_part.toml`` on C2's partition, every check (2,450 s beside
+the top's ECO): 28 checks pass, ``rtl`` among them (every item, so the
+attribute of edcc63a holds on the routed netlist), DRC (2,445 s) and LVS.
+It failed on ``record`` alone: the wire length, 3.5087e+06 um, lay 2.6%
+below P6's 3.6019e+06 in ``runs/signoff.csv``. The figures of C2's partition
+were recorded (``--only size,placement,routing,power,slack,constrained,exceptions
+--record``, 2245f6e), and make's restart runs the partition's sign-off
+again::
+
+    figures: synth_cells=42720 cell_area_um2=1.0363e+06 wire_length_um=3.5087e+06 power_mw=30.095
+             setup_slack_ns=0.045821 hold_slack_ns=0.043627 timed_endpoints=37388
+
 Still to come in this run: the partition's ECO rounds, final database,
 views and GDS; the top's ECO against them; the four sign-off runs in series
 and the own checks. The scan-input setup at the top, which missed by
