@@ -144,6 +144,59 @@ again::
     figures: synth_cells=42720 cell_area_um2=1.0363e+06 wire_length_um=3.5087e+06 power_mw=30.095
              setup_slack_ns=0.045821 hold_slack_ns=0.043627 timed_endpoints=37388
 
+SIGNOFF PASS at ``audio_part``
+------------------------------
+
+Make's restart ran ``signoff/audio_part.toml`` again in full on the same
+database (2,976 s, six threads, beside the hand-off and the own checks)::
+
+    PASS  slack        30 of 30 items passed      PASS  rtl          7 of 7 items passed
+    PASS  clocks       10 of 10 items passed      PASS  drc          3 of 3 items passed, 2971 s
+    PASS  electrical   19 of 19 items passed      PASS  lvs          10 of 10 items passed
+    PASS  gatesim      18 of 18 items passed      PASS  mutants      2 of 2 items passed
+    PASS  record       15 of 15 items passed      PASS  ir, power, equiv, coverage, bench, ...
+    SIGNOFF PASS audio_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+(``lock`` is not applicable because the clone has no copy of the lock to
+compare with; the project's copies of the limits are the locked ones.)
+
+The ECO on C2's partition
+-------------------------
+
+``make handoff`` went on to the late ECO (``eco/late_eco.tcl``) on C2's
+final partition database: 297 s, 3 cells added
+(``u_sequencer/eco_commit_flag_0``, ``eco_commit_flag_1``, ``eco_sample_ok``),
+6 nets routed again, and setup +0.046 ns and hold +0.044 ns before and after
+on the extracted wires. Its views, the top's views with it, and both GDS
+took 4 minutes more; the hand-off sets were complete at 09:00:42.
+
+Own checks (beside the sign-off runs)
+-------------------------------------
+
+::
+
+    PASS scan shift audio_part: 4 chains of 2298 to 2299 flops, 9194 of 9194 flip-flops on a chain, 193 s
+    PASS scan shift audio_shuffle: 20 chains of 1279 to 2299 flops, 41894 of 41894 flip-flops on a chain, 1355 s
+    PASS four-state audio_part: ready 513 cycles after reset, 0 unknown values
+    PASS four-state audio_shuffle: ready 516 cycles after reset, 0 unknown values
+    PASS utilization and clocks audio_part: utilization 59.8%, register skew 0.426 ns at slow, SRAM clock advance 0.957 ns at slow
+    PASS utilization and clocks audio_shuffle: utilization 60.1%, register skew 0.546 ns at slow, SRAM clock advance 1.041 ns at slow
+    FAIL flat timing: setup WNS -0.626 ns (func slow), hold WNS 0.023 ns (shift fast), SPEF of both levels, propagated clocks
+
+Flat timing, both levels with their extracted parasitics::
+
+    mode   corner  setup_wns  setup_tns   hold_wns   hold_tns
+    func   slow      -0.626     -5.170      0.130      0.000   166 s
+    func   fast       1.763      0.000      0.023      0.000   145 s
+    shift  slow      24.979      0.000      0.130      0.000   157 s
+    shift  fast      27.368      0.000      0.023      0.000   159 s
+    func slow setup scan_into -0.626 test_scan_in[18] -> u_part3/gen_parser[1].u_parser/ecc[20]$_DFFE_PP_/SCD
+    func fast hold out_of      0.046 u_part0/u_bank/bank_addr[3]$_SDFFE_PP0P_/Q -> u_bank0/write_addr[3]$_DFF_P_/D
+
+Hold closes in both modes at both corners; setup misses on the scan input
+that the top's own sign-off reads at -0.340 ns in the flow's final report
+(T4: -0.707 ns flat).
+
 Still to come in this run: the partition's ECO rounds, final database,
 views and GDS; the top's ECO against them; the four sign-off runs in series
 and the own checks. The scan-input setup at the top, which missed by
