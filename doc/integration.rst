@@ -9,12 +9,15 @@ chip integrator places the top as a block. The partitions are already placed
 inside it, and their own views matter only for flat timing, for an ECO of the
 partition and for checking the figures below.
 
-Neither level is signed off. Every figure here names the run that made it.
-Runs P3 (partition) and T3 (top) produced the routed databases, GDS and
-hand-off views first described in their run records; the current ones are
-runs P6 and T4 (and E1 for the late change), which the last section lists
-with what has not been run. Figures further down that name P3 or T3 have not
-been read again on P6 and T4.
+Release 1.0 comes from run C2, a build of both levels and the late ECO
+from a clean checkout (``make signoff``). ``audio_part`` is signed off
+(SIGNOFF PASS); ``audio_shuffle`` is open on setup slack alone (SIGNOFF
+OPEN). Every figure here names the run that made it. Runs P3 (partition) and
+T3 (top) produced the routed databases, GDS and hand-off views first
+described in their run records, runs P6 and T4 (and E1 for the late change)
+the next ones, and C2 the current ones, which the last section lists with
+what has not been run. Figures further down that name P3, T3, P6 or T4 have
+not been read again on C2.
 
 Outlines and placement
 ----------------------
@@ -574,51 +577,46 @@ What has been run
      - ``audio_part``
      - ``audio_shuffle``
    * - routed database, GDS, views
-     - run P6 (P3 before it)
-     - run T4 on P6's views (T3 before it)
+     - run C2 (P6 and P3 before it)
+     - run C2 on C2's partition views (T4 and T3 before it)
    * - full sign-off run
-     - P6, DRC included: 27 checks pass, ``rtl`` open; its one failure a pending row that no longer failed, removed since
-     - T4, every check but DRC with ``--record`` (27 pass, ``slack`` and ``levels`` open), and DRC alone (pass)
+     - C2, every check, DRC included: SIGNOFF PASS, 29 checks (2,976 s)
+     - C2, every check, DRC with the extra rules included: SIGNOFF OPEN, 29 checks pass, ``slack`` open (5,501 s)
    * - setup, slow corner, sign-off
-     - +0.135 ns (P6)
-     - -0.451 ns on one scan input, against the partition's views (T4)
+     - +0.046 ns (C2)
+     - -0.340 ns on one scan input, and -0.075 and -0.001 ns on two formatter registers from ``u_reset/clear_done``, against the partition's views (C2)
    * - hold, sign-off
-     - +0.040 ns, fast corner (P6)
-     - +0.104 ns, fast corner (T4, after the hold round at 0.11 ns)
+     - +0.044 ns, fast corner (C2)
+     - +0.105 ns, fast corner (C2)
    * - port register skew, slow corner
-     - 0.156 ns, limit 0.5 ns (P6)
-     - 0.341 ns, limit 0.5 ns (T4)
+     - 0.161 ns, limit 0.5 ns (C2)
+     - 0.372 ns, limit 0.5 ns (C2)
    * - static IR drop
-     - 0.045% (P6)
-     - 0.123% on VDD, 0.096% on VSS, the partitions at 30.19 mW each (T4)
+     - 0.048% (C2)
+     - 0.093% with the bumps as sources, the partitions at 30.09 mW each (C2)
    * - DRC
-     - no violation (P4, P6; the kit's SRAM a black box)
-     - no violation, every deck (T4; the partition a black box checked by its own run, 1 h 38 min)
+     - no violation (C2; the kit's SRAM a black box)
+     - no violation, every deck (C2; the partition a black box checked by its own run)
    * - LVS
-     - passed (P6)
-     - passed (T4), the partition a black box checked by its own run
+     - passed (C2)
+     - passed (C2), the partition a black box checked by its own run
    * - gate-level bench runs
-     - 18 of 18, synthesis and final netlists (P6)
-     - 18 of 18, synthesis and final netlists (T4)
+     - 18 of 18, synthesis and final netlists (C2)
+     - 18 of 18, synthesis and final netlists (C2)
    * - scan shift
-     - passed, 9,200 flip-flops (P6)
-     - passed, 41,918 flip-flops (T4 with P6)
+     - passed, 9,194 flip-flops in 4 chains (C2)
+     - passed, 41,894 flip-flops in 20 chains (C2)
    * - four-state reset run
      - passed, frozen RTL
      - passed, frozen RTL
    * - flat timing of both levels
      - -
-     - failed (T4): setup -0.707 ns on the same scan input; hold passes in both modes at both corners (+0.018 ns)
-   * - IR drop of both levels together
-     - 0.045% inside (P6)
-     - 0.165% on VDD as the sum with the top's worst (T4), see Static IR drop
+     - failed (C2): setup -0.626 ns on the same scan input; hold passes in both modes at both corners (+0.023 ns); the same with the ECO partition
    * - late change (ECO)
-     - run E1 on P6: frozen, equiv, bench, gate-level runs, slack, DRC and LVS pass; mutants and rtl not run
-     - the top's GDS and timing views with the ECO partition built; its sign-off not run
+     - on C2's partition: 3 cells added, 6 nets routed again, setup +0.046 ns and hold +0.044 ns (flow); sign-off: see the record of C2
+     - the top's GDS and timing views with the ECO partition built; sign-off: see the record of C2
 
-Every open item stands in ``signoff/pending`` with its figure. The top's
-sign-off timing rests on the partition's timing views, so it stays an estimate
-until the flat timing passes. None of these runs has the RTL of edcc63a, the
-scan-input budget of 7.2 ns or the ECO rounds' hold-cell trim; run C2, a
-build from a clean checkout with all three, had not finished when this was
-written.
+Every open item stands in ``signoff/pending`` with its figure, cause and
+attempts. The top's sign-off timing rests on the partition's timing views;
+the flat timing of both levels reads the scan-input path 0.29 ns worse than
+the top against the views, and agrees that hold passes.

@@ -10,7 +10,7 @@ started it ended its records; the run goes on, and make picks it up from
 its content stamps.
 
 Stage times (wall, six threads a stage, two stages at once)
-----------------------------------------------------------
+-----------------------------------------------------------
 
 ============================= ============= ==============================
 stage                          partition     top
@@ -196,6 +196,49 @@ Flat timing, both levels with their extracted parasitics::
 Hold closes in both modes at both corners; setup misses on the scan input
 that the top's own sign-off reads at -0.340 ns in the flow's final report
 (T4: -0.707 ns flat).
+
+The top's sign-off: SIGNOFF OPEN on slack alone
+-----------------------------------------------
+
+``signoff/audio_shuffle.toml``, every check, 5,501 s from 09:39 (DRC 5,494 s,
+its longest deck the first extra one, single-threaded, 09:47 to 11:10; the
+rest ran beside it; the own checks ran on the side until 09:57)::
+
+    OPEN  slack        29 of 30 items passed, 184 s
+            fail setup/func/slow_1p08V_125C: -0.34008 ns (at least 0), test_scan_in[18] to u_part3/test_scan_in[2]; 3 of 10803 endpoints miss, by 0.4155 ns in all
+    PASS  drc          3 of 3 items passed, 5494 s
+            note: black boxes, not checked inside: audio_part (passed in build/signoff/audio_part/report.json)
+    PASS  lvs          11 of 11 items passed, 710 s
+    PASS  levels       1 of 1 items passed
+    PASS  record       15 of 15 items passed
+    figures: synth_cells=27409 cell_area_um2=7.0352e+05 wire_length_um=3.2462e+06 power_mw=154.19
+             setup_slack_ns=-0.34008 hold_slack_ns=0.10497 timed_endpoints=21670
+    SIGNOFF OPEN audio_shuffle (not signed off): 29 passed; open: slack; not applicable: lock, frozen, rebuilt, faults
+
+Clocks: register skew 0.562 ns, port skew 0.372 ns, clock slew 49 ps; IR
+drop 0.093% (1.11 mV) with the bumps as sources; power 154.2 mW, 20.6 mW
+of it in the top's clock. The figures lie within 2% of T4's in
+``runs/signoff.csv`` (wire length 1.4% below), so ``record`` passes on
+T4's recording.
+
+The three setup misses, at the slow corner in mode ``func``::
+
+    -0.3401  test_scan_in[18] -> u_part3 (test_scan_in[2])
+    -0.0747  u_reset/clear_done -> g_stream[7].u_formatter/fetch_valid
+    -0.0008  u_reset/clear_done -> g_stream[3].u_formatter/in_sample
+    +0.0175  g_stream[1].u_formatter/word_index[1] -> .../u_output/out_data[9]   (first passing)
+
+The first is T4's scan-input path (-0.451 ns there): the repeater
+``net15481_east_repeater_0`` drives 0.424 pF of wire through the strip north
+of the banks and its load stage takes 0.79 ns. The other two are new: the
+reset block's ``clear_done`` goes to all eight formatters across the die,
+through 3.5 ns of placement buffers and planned repeaters (``place14620`` to
+``place14616``, the last an sg13g2_buf_2 with eight loads at 0.50 ns of
+slew), before 3.8 ns of the formatter's own logic. T4 met these paths; the
+top's ECO rounds, drive step and extra round (sizing only, after the
+RSZ-0074 stop) did not recover them here. A register stage on
+``clear_done`` in each formatter, or a copy of it for each half of the die,
+would remove the cause; it is an RTL change and was not made.
 
 Still to come in this run: the partition's ECO rounds, final database,
 views and GDS; the top's ECO against them; the four sign-off runs in series

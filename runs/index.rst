@@ -50,6 +50,14 @@ T4a   70232d2    audio_shuffle  sign-off DRC          -         -         -     
 T4b   70232d2    audio_shuffle  detour reroute        -0.451    -0.451    +0.104     -        -     11.701
 E1    70232d2    audio_part     late ECO (sign-off)   +0.135    0.000     +0.040     -        -     2.349
 R3    70232d2    audio_part     rtl check, synthesis  -         -         -          -        -     -
+C2    edcc63a    audio_part     global route          +0.013    0.000     +0.009     0        -     2.349
+C2    edcc63a    audio_part     final (sign-off RC)   +0.046    0.000     +0.044     -        -     2.349
+C2    edcc63a    audio_part     sign-off, full: PASS  +0.046    0.000     +0.044     -        0     2.349
+C2    edcc63a    audio_shuffle  global route          +0.042    0.000     -0.079     129      -     11.701
+C2    edcc63a    audio_shuffle  final (sign-off RC)   -0.340    -0.416    +0.110     -        -     11.701
+C2    edcc63a    audio_shuffle  sign-off, full: OPEN  -0.340    -0.416    +0.105     -        0     11.701
+C2    edcc63a    both           flat timing           -0.626    -5.170    +0.023     -        -     11.701
+C2    edcc63a    audio_part     late ECO (flow)       +0.046    0.000     +0.044     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -86,7 +94,9 @@ Records:
 * :doc:`c1_clean_build`: ``make signoff`` from a clean checkout, stopped in the
   partition's ECO stage when the 7.5 ns scan-input budget proved too tight;
   its stage times.
-* :doc:`c2_clean_build`: ``make signoff`` from a clean checkout at c469d93,
-  the run meant for release 1.0 (in progress).
+* :doc:`c2_clean_build`: ``make signoff`` from a clean checkout, release 1.0:
+  SIGNOFF PASS at the partition, OPEN on slack at the top, the late ECO on
+  its partition, the own checks, stage times, restarts and the extra ECO
+  round's stop.
 * :doc:`e1_late_eco`: the late change as an ECO on P6's final database, its
   cells, timing and sign-off run.

@@ -8,12 +8,13 @@ any of the 128 slots of eight rebuilt output streams. The top level
 `audio_shuffle` holds four copies of the hardened partition `audio_part` and four
 two-port sample banks.
 
-![audio_shuffle, the GDS of run T4](runs/img/audio_shuffle_t4_gds.png)
+![audio_shuffle, the GDS of run C2](runs/img/audio_shuffle_c2_gds.png)
 
-*The top's GDS of run T4 with every cell drawn (`flow/scripts/gds_png.py`):
-the four partitions side by side, each with its history memories at its west
-and east edges and its coefficient memory along its south edge, the four
-sample banks in the band along the north edge, the power grid over all.*
+*The top's GDS of the release run C2 with every cell drawn
+(`flow/scripts/gds_png.py`): the four partitions side by side, each with its
+history memories at its west and east edges and its coefficient memory along
+its south edge, the four sample banks in the band along the north edge, the
+power grid over all.*
 
 ![audio_part after clock tree synthesis](runs/img/audio_part_cts_small.png)
 
@@ -24,77 +25,78 @@ beside it take no cells.*
 
 ## Status
 
-The RTL was frozen at commit 70232d2. One change has followed, with its
-reason from the sign-off's `rtl` report: at commit edcc63a the parser's state
-register carries `(* fsm_encoding = "none" *)`, so synthesis keeps its
-binary encoding (run R3). At that RTL the partition outline is 1,199.52 x
-1,958.04 um (2.349 mm2) and the die 4,929.12 x 2,373.84 um (11.70 mm2,
-2.08:1), derived from the 53% starting utilization in the design plan.
-Neither level is signed off yet.
+Release 1.0 is the build from a clean checkout of run C2: `make -j2
+NUM_CORES=6 signoff` in a fresh clone, started at commit c469d93 and
+restarted at commit 2245f6e, whose flow differs only in the top's extra ECO
+round; the commits between also change the sign-off schedule and
+configurations, the pending list and the records. The run's restarts and
+its one hand-run stage are in its record, `runs/c2_clean_build.rst`.
+The RTL is the frozen one of 70232d2 with one change whose reason came from the sign-off's `rtl` report: the parser's
+state register carries `(* fsm_encoding = "none" *)` (commit edcc63a, run
+R3). The partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), the die
+4,929.12 x 2,373.84 um (11.70 mm2, 2.08:1).
 
-`audio_part` (run P6, on the RTL of 70232d2): the second full sign-off run,
-DRC included, gives SIGNOFF OPEN: 29 checks pass (setup +0.135 ns and hold
-+0.040 ns in both modes at every corner, clocks, electrical, equivalence,
-gate-level runs, LVS, DRC, routing, antennas, power 30.2 mW, IR drop
-0.045%), and only `rtl` is open. Run R3 traced that item to the one-hot
-recoding of parser 1's state in the first synthesis pass: on synthesis
-netlists without it, the `rtl` check passes every item. The partition has
-not yet been implemented and signed off on the RTL of edcc63a.
+What is signed off:
 
-`audio_shuffle` (run T4, on P6's views): every check passes but `slack` and
-`levels`. DRC passes with every deck (1 h 38 min; the partition is a black
-box since P6 passed DRC and LVS on the same GDS), and the figures in
-`runs/signoff.csv` are T4's. Setup misses by 0.451 ns on one endpoint, the
-scan input `test_scan_in[18]` into the easternmost partition in mode `func`:
-a repeater net that the ECO rounds rerouted over a bank and back (run T4b
-tried rerouting it alone and on the upper layers only, without gain). Hold
-passes (+0.104 ns); port skew 0.341 ns and clock slew 38 ps are within their
-limits. `levels` waits for `audio_part` to pass. Flat timing of both levels
-with extracted parasitics passes hold in both modes at both corners
-(+0.018 ns) and fails setup by 0.707 ns on the same scan input path.
+* `audio_part`: **SIGNOFF PASS**, every check, DRC and LVS included (29
+  checks; `lock` not applicable in the clone, which has no copy of the lock
+  to compare; the limits files are the locked ones). Setup +0.046 ns and hold
+  +0.044 ns in both modes at every corner, the `rtl` check on the routed
+  netlist, gate-level runs, mutants, IR drop 0.048%, power 30.1 mW.
+* The late ECO: its sign-off runs on C2 (`signoff/audio_part_eco.toml`,
+  then `signoff/audio_shuffle_eco.toml`) were running when this was
+  written; their verdicts follow in `runs/c2_clean_build.rst`.
 
-A late change is carried as an ECO on the frozen partition (run E1): a
-packet that fails its checksum or BCH check writes no history, so the
-channel's filter repeats from the samples it has. The RTL, specification,
-model, bench and a directed case `failed_hold` are patches in `eco/` that
-`make eco-src` applies to a copy of the sources. `make eco-late-part` adds
-three cells to P6's final database without moving any of its cells and
-routes ten nets again; slack stays at +0.135 ns and hold at +0.040 ns. Its
-sign-off runs pass `frozen`, `equiv` against the resynthesized patched RTL,
-the patched bench and its gate-level runs, its goals, DRC and LVS (mutants
-and `rtl` not run on it). `make handoff` builds the hand-off sets of both
-levels, frozen and ECO. The top's ECO sign-off has not run.
+What is open (each in `signoff/pending` with its figure, cause and the
+attempts made):
 
-Every open item stands in `signoff/pending` with its figure and cause.
-Since P6 and T4 three changes wait for their first implementation: the
-RTL attribute of R3 (edcc63a), a scan-input budget of 7.2 ns for the
-partition (c469d93; 6.7 ns before), and ECO rounds that give hold delay
-cells on failing setup paths the fastest cell that keeps their routed hold
-(ef44378, 2bc1888). A build from a clean checkout with them (run C1) was
-stopped in the partition's ECO stage when a 7.5 ns budget proved too tight;
-run C2 started again from a clean checkout at c469d93 and goes on beyond
-this record. `make signoff` has not yet completed from a clean checkout, and
-release 1.0 has not been made.
+* `audio_shuffle`: **SIGNOFF OPEN**, 29 checks pass and only `slack` is
+  open. DRC passes with every deck, the extra rules included (5,494 s; the
+  partition a black box, since its own run passed DRC and LVS on the same
+  GDS), and so do LVS, `levels`, `record`, IR drop (0.093%), clocks (port
+  skew 0.372 ns, clock slew 49 ps) and power (154.2 mW). Setup misses at
+  the slow corner in mode `func` on 3 of 10,803 endpoints: by 0.340 ns on
+  the scan input `test_scan_in[18]` into the easternmost partition, whose
+  repeater line crosses the crowded strip north of the banks, and by 0.075
+  and 0.001 ns on two formatter registers fed by the reset's `clear_done`
+  broadcast, which crosses the die through 3.5 ns of repeaters. Hold
+  passes (+0.105 ns).
+* Flat timing of both levels with extracted parasitics (project check): hold
+  passes in both modes at both corners (+0.023 ns), setup fails by 0.626 ns
+  on the same scan-input path, with the frozen and with the ECO partition
+  alike.
+* Aims of the design plan that are not met: partition register skew
+  0.426 ns against 0.30 ns (project script), top register skew 0.562 ns
+  against 0.5 ns (sign-off), and the partition's size (39,757 logic cells against
+  17,000 planned).
+
+A late change is carried as an ECO on the frozen partition: a packet that
+fails its checksum or BCH check writes no history, so the channel's filter
+repeats from the samples it has. The RTL, specification, model, bench and a
+directed case `failed_hold` are patches in `eco/` that `make eco-src`
+applies to a copy of the sources. On C2's partition `make eco-late-part`
+adds three cells without moving any cell of the start and routes six nets
+again; setup stays at +0.046 ns and hold at +0.044 ns (runs E1 and C2).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.135 ns; top sign-off: WNS -0.451 ns, one endpoint (scan input); flat -0.707 ns on the same path | P6, T4 |
-| hold at the fast corner | no violation | `audio_part` sign-off +0.040 ns; top sign-off +0.104 ns; flat +0.018 ns | P6, T4 |
-| SRAM clock advance | about 0.9 ns, slow corner | partition 0.963 ns slow, 0.414 ns fast as the mean of the three (routed, project script; the latest 0.71 ns); banks 0.83 to 0.84 ns slow (clock-tree stage) | P6, T4 |
-| port budgets | partition 2.0 ns, scan 6.7 ns (scan inputs 7.2 ns from run C2); top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.156 ns partition, 0.341 ns top (sign-off) | P6, T4 |
-| throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2 |
-| partition size | about 17,000 cells planned | 39,675 logic cells, 9,202 registers (`LANES` = 2) | S1 |
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.046 ns; top sign-off: WNS -0.340 ns, 3 endpoints (a scan input, and two formatter registers from the reset's clear_done); flat -0.626 ns on the scan input path | C2 |
+| hold at the fast corner | no violation | `audio_part` sign-off +0.044 ns; top sign-off +0.105 ns; flat +0.023 ns | C2 |
+| SRAM clock advance | about 0.9 ns, slow corner | partition 0.957 ns slow as the mean of the three; banks 1.041 ns slow (routed, project script) | C2 |
+| port budgets | partition 2.0 ns, scan inputs 7.2 ns, scan outputs 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.161 ns partition, 0.372 ns top (sign-off) | C2 |
+| throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2, C2 |
+| partition size | about 17,000 cells planned | 39,757 logic cells, 9,194 registers (`LANES` = 2) | C2 |
 | top's own logic | about 13,000 cells planned | 23,701 cells | S1 |
-| partition utilization | 53% starting | 52.7% after placement, 59.9% routed (project script) | P2, P6 |
-| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | P6 |
-| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | T3 |
-| channels between partitions | at most 40 um | 30.24 um | T3 |
-| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | P6, T4 |
-| static IR drop | 1% partition, 2% top | `audio_part` 0.045% (0.54 mV, ideal supplies at its TopMetal1 pins); top: the check passed with bumps on TopMetal2 as sources, the partitions counted without current (an estimate) | P6, T4 |
-| power | reported | `audio_part` 30.2 mW at the typical corner on the workload run, 11.0 mW of it in the clock | P6 |
-| clock skew | reported | partition registers 0.469 ns slow, 0.183 ns fast (routed, project script); top registers 0.532 ns slow (sign-off) | P6, T4 |
-| bench runtime | 40 s for all runs | 28.8 s for the partition's bench under the sign-off tool | P6 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches (sign-off) | P6 |
+| partition utilization | 53% starting | 59.8% routed (project script); 64.1% by the sign-off's measure | C2 |
+| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | C2 |
+| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | C2 |
+| channels between partitions | at most 40 um | 30.24 um | C2 |
+| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | C2 |
+| static IR drop | 1% partition, 2% top | `audio_part` 0.048% (0.57 mV); top 0.093% (1.11 mV) with bumps on TopMetal2 as sources | C2 |
+| power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.0 mW of it in the clock; top 154.2 mW (20.6 mW of it in the top's own clock) with the partitions counted | C2 |
+| clock skew | reported | partition registers 0.421 ns slow, top registers 0.562 ns slow (sign-off) | C2 |
+| bench runtime | 40 s for all runs | 25.6 s for the partition's bench under the sign-off tool | C2 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches (sign-off) | C2 |
 
 Run names refer to `runs/index.rst`, which names the commit of each run.
 
