@@ -240,6 +240,35 @@ RSZ-0074 stop) did not recover them here. A register stage on
 ``clear_done`` in each formatter, or a copy of it for each half of the die,
 would remove the cause; it is an RTL change and was not made.
 
+The ECO partition's sign-off
+----------------------------
+
+``signoff/audio_part_eco.toml`` on the ECO of C2's partition, every check,
+3,072 s from 11:11 (DRC 3,066 s)::
+
+    PASS  frozen       6 of 6 items passed      (ports, pins, pin order, outline, placement, clock tree of C2's final database)
+    PASS  equiv        6 of 6 items passed      (the ECO netlist against the resynthesized patched RTL)
+    PASS  bench        13 of 13 items passed    (the patched bench with the directed case failed_hold)
+    PASS  gatesim      20 of 20 items passed
+    PASS  rtl          7 of 7 items passed      PASS  mutants  2 of 2 items passed
+    PASS  slack        30 of 30 items passed    PASS  drc      3 of 3 items passed, 3066 s
+    PASS  lvs          10 of 10 items passed    PASS  goals    4 of 4 items passed (cells added, nets rerouted)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for audio_part_eco: run once with --record, and commit it
+    figures: synth_cells=42607 cell_area_um2=1.0363e+06 wire_length_um=3.5098e+06 power_mw=30.096
+             setup_slack_ns=0.045458 hold_slack_ns=0.043628 timed_endpoints=37388
+    SIGNOFF FAIL audio_part_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+Every check of the ECO passed but ``record``: no figures of the ECO
+configurations had ever been recorded (run E1 ran its checks with
+``--only``, which records nothing), and the ECO top's run, which make
+started at 12:03, will fail the same way. The ECO partition's figures were
+then recorded (``--only size,placement,routing,power,slack,constrained,exceptions,bench
+--record``), and its full sign-off started again at 12:03 by hand, outside
+make, into ``build/signoff/audio_part_eco_rerun`` beside the ECO top's run,
+so two DRC runs shared the machine this once (39 GB of the 47 free at the
+start).
+
 Still to come in this run: the partition's ECO rounds, final database,
 views and GDS; the top's ECO against them; the four sign-off runs in series
 and the own checks. The scan-input setup at the top, which missed by
