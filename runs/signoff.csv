@@ -12,6 +12,19 @@ audio_part,setup_slack_ns,0.045821
 audio_part,synth_cells,42720
 audio_part,timed_endpoints,37388
 audio_part,wire_length_um,3.50867e+06
+audio_part_eco,bench_mac_cycles,1383
+audio_part_eco,cell_area_um2,1.03634e+06
+audio_part_eco,core_area_um2,2.32092e+06
+audio_part_eco,die_area_um2,2.34871e+06
+audio_part_eco,excepted_endpoints,0
+audio_part_eco,exceptions,2
+audio_part_eco,hold_slack_ns,0.043628
+audio_part_eco,period_ns,8.695
+audio_part_eco,power_mw,30.0955
+audio_part_eco,setup_slack_ns,0.045458
+audio_part_eco,synth_cells,42607
+audio_part_eco,timed_endpoints,37388
+audio_part_eco,wire_length_um,3.50984e+06
 audio_shuffle,bench_mac_cycles,1383
 audio_shuffle,cell_area_um2,707986
 audio_shuffle,core_area_um2,1.13835e+07
