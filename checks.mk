@@ -22,15 +22,16 @@ CHECK_TOP_SPEF ?= build/audio_shuffle/6_final.spef
 CHECK_PART_CHAINS ?= build/audio_part/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= build/audio_shuffle/reports/scan_chains.txt
 
-.PHONY: checks checks-bad scan-shift-part scan-shift-top four-state-part four-state-top flat-timing \
+.PHONY: checks checks-bad scan-shift-part scan-shift-top four-state-part four-state-top flat-timing eco-top-same eco-top-same-bad \
         flat-timing-estimate flat-timing-eco clock-figures-part clock-figures-top scan-shift-part-bad four-state-part-bad \
         four-state-top-bad flat-timing-bad clock-figures-part-bad
 
 # Every check runs, one after another, whatever an earlier one gives; the
 # target fails at the end and names each check that failed
 CHECK_LIST := scan-shift-part scan-shift-top four-state-part four-state-top clock-figures-part clock-figures-top \
-              flat-timing flat-timing-eco
-CHECK_BAD_LIST := scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad
+              flat-timing flat-timing-eco eco-top-same
+CHECK_BAD_LIST := scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad \
+                  eco-top-same-bad
 
 define check_all
 @failed=""; for check in $(1); do \
@@ -74,6 +75,12 @@ CHECK_ECO_PART_SPEF ?= build/eco/audio_part/6_final.spef
 
 flat-timing-eco: $(CHECK_TOP_NETLIST) $(CHECK_ECO_PART_NETLIST)
 	$(CHECKS)/flat_timing.sh $(CHECK_TOP_NETLIST) $(CHECK_ECO_PART_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_ECO_PART_SPEF)
+
+# The ECO top's own layout is the frozen top's
+ECO_TOP_SAME = $(CHECKS)/eco_top_same.sh build/audio_shuffle build/eco/audio_shuffle build/audio_part/audio_part.lef
+
+eco-top-same:
+	$(ECO_TOP_SAME) build/eco/audio_part/audio_part.lef
 
 FLAT_ESTIMATE = --no-spef $(if $(filter 2_% 3_% 4_%,$(CHECK_STAGE)),--ideal)
 
@@ -120,6 +127,11 @@ four-state-top-bad:
 flat-timing-bad: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
 	$(CHECKS)/break_input.sh sdc constraints/audio_shuffle.func.sdc $(CHECKS_DIR)/audio_shuffle_4ns.func.sdc
 	$(call expect_fail,$(CHECKS)/flat_timing.sh --sdc func=$(CHECKS_DIR)/audio_shuffle_4ns.func.sdc $(FLAT_ESTIMATE) $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),setup WNS -[0-9.]+ ns .func)
+
+eco-top-same-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed '0,/^ *PIN /s/^\( *PIN \)\(.*\)/\1\2_moved/' build/eco/audio_part/audio_part.lef > $(CHECKS_DIR)/audio_part_pin_renamed.lef
+	$(call expect_fail,$(ECO_TOP_SAME) $(CHECKS_DIR)/audio_part_pin_renamed.lef,abstract differs)
 
 clock-figures-part-bad:
 	$(call expect_fail,$(CHECKS)/utilization_clock.sh audio_part build/audio_part/4_place.odb,no clock tree)
