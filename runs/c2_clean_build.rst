@@ -269,6 +269,47 @@ make, into ``build/signoff/audio_part_eco_rerun`` beside the ECO top's run,
 so two DRC runs shared the machine this once (39 GB of the 47 free at the
 start).
 
+The ECO top's sign-off and the end of make
+------------------------------------------
+
+``signoff/audio_shuffle_eco.toml`` (the kit's main DRC rules, see the
+configuration), 1,322 s from 12:03::
+
+    ERROR frozen       error run: frozen.start is the final layout itself
+    FAIL  levels       fail audio_part: build/signoff/audio_part_eco/report.json says FAIL
+    ERROR goals        error cells_added: this run measured no figure cells_added (and nets_rerouted)
+    ERROR record       error run: runs/signoff.csv has no row for audio_shuffle_eco
+    OPEN  slack        -0.34008 ns, the same 3 endpoints as the frozen top
+    PASS  drc, lvs, equiv, rtl, gatesim, power, ir, clocks, electrical, ... (26 in all)
+    SIGNOFF FAIL audio_shuffle_eco (not signed off): 26 passed; failed: frozen, levels, goals, record; open: slack
+
+``levels`` follows the ECO partition's first run; ``goals`` follows
+``frozen``, which measures ``cells_added`` and ``nets_rerouted``. The ECO
+top's database is by construction a byte copy of the frozen top's (the late
+change leaves the top's layout as it is), and the sign-off refuses a start
+equal to the final layout. With the frozen top's final DEF as start
+(``--only frozen,goals``, 54 s) it passed ports, pins, pin order, placement,
+clock tree and netlist, and failed ``outline`` alone, reading the DEF's core
+from its rows, which at the top cover only the north band (was 20.16
+1992.06 4908.96 2351.16, is 20.16 22.68 4908.96 2351.16). The configuration
+now takes the DEF as start; the outline item stands in ``signoff/pending``
+as a ``tool:`` row, and ``make eco-top-same`` (in ``make checks``) stands in
+for it: the ECO top's database and netlist equal the frozen top's byte for
+byte and the ECO partition's abstract equals the frozen one (PASS on C2;
+seen to fail on an abstract with one pin renamed).
+
+make's summary at 12:25::
+
+    step                 failed  wall_s  verdict
+    audio_part                0    2976  SIGNOFF PASS audio_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    audio_part_eco            1    3072  SIGNOFF FAIL audio_part_eco (not signed off): 29 passed; failed: record; ...
+    audio_shuffle             1    5501  SIGNOFF OPEN audio_shuffle (not signed off): 29 passed; open: slack; ...
+    audio_shuffle_eco         1    1322  SIGNOFF FAIL audio_shuffle_eco (not signed off): 26 passed; failed: frozen, levels, goals, record; open: slack; ...
+    checks                    1    3360  own checks
+
+The own checks failed on flat timing alone (``flat-timing`` and
+``flat-timing-eco``); every check on a broken input passed.
+
 Still to come in this run: the partition's ECO rounds, final database,
 views and GDS; the top's ECO against them; the four sign-off runs in series
 and the own checks. The scan-input setup at the top, which missed by
