@@ -38,3 +38,16 @@ audio_shuffle,setup_slack_ns,-0.450838
 audio_shuffle,synth_cells,27409
 audio_shuffle,timed_endpoints,21676
 audio_shuffle,wire_length_um,3.29372e+06
+audio_shuffle_eco,bench_mac_cycles,1383
+audio_shuffle_eco,cell_area_um2,703525
+audio_shuffle_eco,core_area_um2,1.13835e+07
+audio_shuffle_eco,die_area_um2,1.17009e+07
+audio_shuffle_eco,excepted_endpoints,0
+audio_shuffle_eco,exceptions,2
+audio_shuffle_eco,hold_slack_ns,0.104968
+audio_shuffle_eco,period_ns,8.695
+audio_shuffle_eco,power_mw,154.196
+audio_shuffle_eco,setup_slack_ns,-0.34008
+audio_shuffle_eco,synth_cells,27409
+audio_shuffle_eco,timed_endpoints,21670
+audio_shuffle_eco,wire_length_um,3.24625e+06
