@@ -1,13 +1,11 @@
-C2: make signoff from a clean checkout at c469d93 (in progress)
-===============================================================
+C2: make signoff from a clean checkout, release 1.0
+===================================================
 
 ``make -j2 NUM_CORES=6 signoff`` in a fresh clone under /var/cache with an
 empty build/ folder, started at 05:06 at commit c469d93: the RTL of
 edcc63a (run R3), the partition's scan-input budget of 7.2 ns, and ECO
-rounds that trim hold delay cells on failing setup paths. It is meant for
-release 1.0. This record holds what it had done when the session that
-started it ended its records; the run goes on, and make picks it up from
-its content stamps.
+rounds that trim hold delay cells on failing setup paths. It is the run of
+release 1.0.
 
 Stage times (wall, six threads a stage, two stages at once)
 -----------------------------------------------------------
@@ -310,7 +308,89 @@ make's summary at 12:25::
 The own checks failed on flat timing alone (``flat-timing`` and
 ``flat-timing-eco``); every check on a broken input passed.
 
-Still to come in this run: the partition's ECO rounds, final database,
-views and GDS; the top's ECO against them; the four sign-off runs in series
-and the own checks. The scan-input setup at the top, which missed by
-0.451 ns in T4, is judged on the top's final database here.
+SIGNOFF PASS at the ECO partition
+---------------------------------
+
+The ECO partition's figures were recorded (``--only
+size,placement,routing,power,slack,constrained,exceptions,bench --record``),
+and its full sign-off, started by hand at 12:03 with six threads into
+``build/signoff/audio_part_eco_rerun``, ended at 12:49 (2,733 s, DRC 2,726 s,
+beside make's ECO top run and the recording runs)::
+
+    PASS  frozen       6 of 6 items passed      PASS  goals        4 of 4 items passed
+    PASS  equiv        6 of 6 items passed      PASS  bench        13 of 13 items passed
+    PASS  gatesim      20 of 20 items passed    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed      PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed      PASS  lvs          10 of 10 items passed
+    PASS  record       15 of 15 items passed
+    figures: synth_cells=42607 cell_area_um2=1.0363e+06 wire_length_um=3.5098e+06 power_mw=30.096
+             setup_slack_ns=0.045458 hold_slack_ns=0.043628 timed_endpoints=37388
+    SIGNOFF PASS audio_part_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The top's ``levels`` check reads a partition's run from its configuration's
+folder, so make's failing run was moved to
+``build/signoff/audio_part_eco_first`` and this one to
+``build/signoff/audio_part_eco``, unchanged. Timing before and after the
+ECO at the partition: setup +0.046 ns and +0.045 ns, hold +0.044 ns both
+(sign-off); at the top, -0.340 ns and +0.105 ns with both partitions, and
+flat timing equal to the picosecond with either.
+
+The ECO top's second sign-off: SIGNOFF OPEN
+------------------------------------------
+
+With the ECO figures recorded, the DEF start and the ECO partition's
+passing run in place, ``signoff run signoff/audio_shuffle_eco.toml -j 12``
+by hand at 12:53 (785 s, nothing else running; main DRC rules only, 707 s)::
+
+    OPEN  slack        29 of 30 items passed   (-0.34008 ns, the frozen top's 3 endpoints)
+    OPEN  frozen       6 of 7 items passed     (outline: the DEF start's core, read from its rows; tool: row)
+    PASS  drc          3 of 3 items passed, 707 s
+            note: black boxes, not checked inside: audio_part (passed in build/signoff/audio_part_eco/report.json)
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed     (cells_added 0, nets_rerouted 0 at the top)
+    PASS  record       15 of 15 items passed
+    SIGNOFF OPEN audio_shuffle_eco (not signed off): 29 passed; open: frozen, slack; not applicable: lock, rebuilt, faults
+
+Verdicts of release 1.0
+-----------------------
+
+======================= =============== ======== ============================================================
+configuration           verdict         wall     open or failed
+======================= =============== ======== ============================================================
+``audio_part``          SIGNOFF PASS    2,976 s  -
+``audio_shuffle``       SIGNOFF OPEN    5,501 s  ``slack`` (-0.340 ns, 3 endpoints)
+``audio_part_eco``      SIGNOFF PASS    2,733 s  - (make's run: ``record`` alone, no ECO figures recorded yet)
+``audio_shuffle_eco``   SIGNOFF OPEN    785 s    ``slack`` as the top; ``frozen`` outline, a ``tool:`` row
+own checks              FAIL            3,360 s  ``flat-timing`` and ``flat-timing-eco`` (-0.626 ns); every other passes
+======================= =============== ======== ============================================================
+
+What was not done by make in one piece
+--------------------------------------
+
+* The run was started at c469d93 and stopped twice: once at the end of a
+  session (make picked it up at 06:40 from its content stamps, the
+  partition's ECO rounds again from their start) and once when the top's
+  extra ECO round stopped with RSZ-0074 (08:17).
+* The top's fanout, drive and extra round after that stop were run by hand
+  with the Makefile's commands and 2245f6e's scripts on the round-2
+  database make had kept, and put in place of the database make had
+  deleted; make went on from there at 08:49.
+* ``runs/signoff.csv`` got C2's figures of the partition, and the first
+  figures ever of both ECO configurations, by ``--record`` runs on the
+  figure checks beside the build; the partition's and the ECO partition's
+  full runs that had failed ``record`` alone were run again (the first by
+  make's restart, the second by hand), and the ECO top's by hand after its
+  configuration took the DEF start.
+* The ECO partition's second run shared the machine with make's ECO top
+  run, so two DRC runs ran at once this one time.
+* ``lock`` is not applicable in the clone, which has no copy of the lock;
+  the limits files are the locked ones (``signoff lock`` compares them in
+  the project's checkout).
+
+Measured stage times on the critical path add up to about 5 h 40 min:
+partition to detailed route 59 min, its ECO stage 55 min and views 3 min,
+the top's ECO stage 54 min and views 2 min (the partition's sign-off, 50
+min, beside it), the top's sign-off 92 min (the own checks, 57 min, beside
+it), the ECO partition's 51 min (make's run) and the ECO top's 22 min
+(make's run, six threads).

@@ -58,6 +58,8 @@ C2    edcc63a    audio_shuffle  final (sign-off RC)   -0.340    -0.416    +0.110
 C2    edcc63a    audio_shuffle  sign-off, full: OPEN  -0.340    -0.416    +0.105     -        0     11.701
 C2    edcc63a    both           flat timing           -0.626    -5.170    +0.023     -        -     11.701
 C2    edcc63a    audio_part     late ECO (flow)       +0.046    0.000     +0.044     -        -     2.349
+C2    edcc63a    audio_part     ECO sign-off: PASS    +0.045    0.000     +0.044     -        0     2.349
+C2    edcc63a    audio_shuffle  ECO sign-off: OPEN    -0.340    -0.416    +0.105     -        0     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:

@@ -43,9 +43,11 @@ What is signed off:
   to compare; the limits files are the locked ones). Setup +0.046 ns and hold
   +0.044 ns in both modes at every corner, the `rtl` check on the routed
   netlist, gate-level runs, mutants, IR drop 0.048%, power 30.1 mW.
-* The late ECO: its sign-off runs on C2 (`signoff/audio_part_eco.toml`,
-  then `signoff/audio_shuffle_eco.toml`) were running when this was
-  written; their verdicts follow in `runs/c2_clean_build.rst`.
+* The late ECO's partition (`signoff/audio_part_eco.toml`): **SIGNOFF
+  PASS**, every check (30), with `frozen` on C2's final database (no start
+  cell moved), `equiv` against the resynthesized patched RTL, the patched
+  bench with its directed case, gate-level runs, mutants, DRC and LVS; 3
+  cells added and 6 nets routed again against goals of at most 3 and 10.
 
 What is open (each in `signoff/pending` with its figure, cause and the
 attempts made):
@@ -61,6 +63,16 @@ attempts made):
   and 0.001 ns on two formatter registers fed by the reset's `clear_done`
   broadcast, which crosses the die through 3.5 ns of repeaters. Hold
   passes (+0.105 ns).
+* The late ECO's top (`signoff/audio_shuffle_eco.toml`): **SIGNOFF OPEN**,
+  29 checks pass (DRC with the kit's main rules, LVS, `levels` on the
+  passing ECO partition, goals of no cell added and no net rerouted at the
+  top); `slack` is open as at the top, and `frozen` on its outline item,
+  a `tool:` row: the sign-off refuses the ECO top's database as start since
+  it is a byte copy of the frozen top's, and reads a DEF start's core from
+  its rows. `make eco-top-same` stands in for that item.
+* The own checks: flat timing fails (below); scan shift, four-state reset
+  runs, utilization and clocks, and the ECO top check pass, and every check
+  fails on its broken input as it should.
 * Flat timing of both levels with extracted parasitics (project check): hold
   passes in both modes at both corners (+0.023 ns), setup fails by 0.626 ns
   on the same scan-input path, with the frozen and with the ECO partition
@@ -146,15 +158,16 @@ checkout and runs the sign-off command on the four configurations in series
 flow, so that no two DRC runs share the machine; then the own checks and
 each of them on a broken input. Each run's verdict and wall time go to
 `build/signoff/NAME.status`, and the make fails unless all four say SIGNOFF
-PASS and the own checks pass. Measured in run C1 (six threads a stage),
-each level takes about an hour from synthesis to detailed routing, the two
-side by side, and the partition's ECO rounds about 12 minutes each; the
-top's ECO then follows the partition's final views. From those and the
-sign-off runs of P6, T4 and E1 the whole takes about nine to ten hours on
-this machine, longer than the six hours aimed at: about 3.5 h to both
-final databases, then in series about 45 min for the partition's sign-off
-(beside the top's ECO), 2 h for the top's (its DRC 1 h 38 min), 1 h for the
-ECO partition's and 2 h for the ECO top's, and 40 min of own checks. It has not yet completed from a clean checkout.
+PASS and the own checks pass. Stage times of the release run C2 (six
+threads a stage, `runs/c2_clean_build.rst`): each level takes about an hour
+from synthesis to detailed routing, the two side by side; the partition's
+ECO stage 55 min; the top's ECO stage 54 min after the partition's views,
+beside the partition's sign-off (50 min); the top's sign-off 1 h 32 min
+(its first extra DRC deck runs on one thread for 1 h 23 min), beside the
+own checks (57 min); then the ECO partition's and the ECO top's sign-off
+(51 and 22 minutes; the late ECO's own stages take 10 minutes beside the top's sign-off). Added on the critical path this is about 5 h 40 min, near the six
+hours aimed at; C2 itself was stopped twice (a session end and the top's
+extra ECO round, see its record) and did not run in one piece.
 Since every stage records a hash of its inputs and is redone only when
 their content changes, a stopped run picks up where it stopped. `build/`
 holds every result.
