@@ -25,7 +25,8 @@ beside it take no cells.*
 
 ## Status
 
-Release 1.0 is the build from a clean checkout of run C2: `make -j2
+Release 1.0 is commit a91d9b6, which records the verdicts of run C2 (git
+tag `release-1.0` on the commit that names it). C2 is the build from a clean checkout: `make -j2
 NUM_CORES=6 signoff` in a fresh clone, started at commit c469d93 and
 restarted at commit 2245f6e, whose flow differs only in the top's extra ECO
 round; the commits between also change the sign-off schedule and
