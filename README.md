@@ -26,13 +26,15 @@ beside it take no cells.*
 ## Status
 
 Release 1.0 is commit a91d9b6, which records the verdicts of run C2 (git
-tag `release-1.0` on the commit that names it). C2 is the build from a clean checkout: `make -j2
-NUM_CORES=6 signoff` in a fresh clone, started at commit c469d93 and
-restarted at commit 2245f6e, whose flow differs only in the top's extra ECO
-round; the commits between also change the sign-off schedule and
-configurations, the pending list and the records. The run's restarts and
-its one hand-run stage are in its record, `runs/c2_clean_build.rst`.
-The RTL is the frozen one of 70232d2 with one change whose reason came from the sign-off's `rtl` report: the parser's
+tag `release-1.0` on the commit that names it). C2 is the build from a
+clean checkout: `make -j2 NUM_CORES=6 signoff` in a fresh clone, started
+at commit c469d93 and restarted at commit 2245f6e, whose flow differs only
+in the top's extra ECO round; the commits between also change the sign-off
+schedule and configurations, the pending list and the records. The run's
+restarts, its one hand-run stage and the sign-off runs repeated by hand
+after figures were recorded are in its record, `runs/c2_clean_build.rst`;
+C2 did not run in one piece. The RTL is the frozen one of 70232d2 with one
+change whose reason came from the sign-off's `rtl` report: the parser's
 state register carries `(* fsm_encoding = "none" *)` (commit edcc63a, run
 R3). The partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), the die
 4,929.12 x 2,373.84 um (11.70 mm2, 2.08:1).
@@ -80,8 +82,8 @@ attempts made):
   alike.
 * Aims of the design plan that are not met: partition register skew
   0.426 ns against 0.30 ns (project script), top register skew 0.562 ns
-  against 0.5 ns (sign-off), and the partition's size (39,757 logic cells against
-  17,000 planned).
+  against 0.5 ns (sign-off), and the partition's size (39,757 logic cells
+  against 17,000 planned).
 
 A late change is carried as an ECO on the frozen partition: a packet that
 fails its checksum or BCH check writes no history, so the channel's filter
