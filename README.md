@@ -153,7 +153,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit 880fe31 with an empty HOME, in 1,128 s on three threads while the build from a clean checkout (run C2) shared the machine.
+`make ci` passed all eight steps in a fresh clone at commit 1587ab3 with an empty HOME, in 917 s on four threads with the machine otherwise idle.
 
 `make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
 checkout and runs the sign-off command on the four configurations in series
