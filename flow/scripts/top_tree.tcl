@@ -222,7 +222,32 @@ proc build_top_register_tree {} {
   # they stand, so they go as a plain string rather than a Tcl list, whose
   # quoting of brackets it would not undo
   set names [join [concat $tap_nets $gated] " "]
+
+  # Roots held in place
+  #
+  # The tree builder moves a root buffer that is free to move towards its
+  # sinks. In run T8 it took the tap of region 4 from x 1,386 um to 873 um,
+  # and the slot tables' clock gates then hung 350 um of wire off their
+  # local tree, 0.9 ns late. The taps, repeaters and gates stay where the
+  # trunk and the gate copies put them.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_trunk_* [$inst getName]] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      dict set held [$inst getName] [$inst getLocation]
+      $inst setPlacementStatus FIRM
+    }
+  }
   local_trees $names
+  set moved 0
+  dict for {name location} $held {
+    if {[[$block findInst $name] getLocation] ne $location} {
+      incr moved
+    }
+  }
+  puts "clock: [dict size $held] trunk cells and clock gates held, $moved moved by the tree builder"
+  if {$moved} {
+    error "the tree builder moved $moved held clock cells"
+  }
 
   # The tree builder may clone a clock gate whose registers lie far apart,
   # and the clone's net, not on its list, gets no tree; in run T3 one of

@@ -34,24 +34,42 @@ module slot_crossbar (
   // u_config sits at the west edge, and a read's lookup that took the
   // request straight from there missed setup by 0.072 ns in run C3. Reads and
   // writes both take one cycle more and stay in order.
-  logic       table_write_local;
-  logic       table_read_local;
-  logic [6:0] table_addr_local;
-  logic [6:0] table_wdata_local;
+  //
+  // Each output registers its own copy of the request, decoded: the read
+  // and write selects, and the slot address and write data loaded only when
+  // a request addresses that output. One shared request register fed all
+  // eight requesters along the strip and missed setup by 0.015 ns in run T8
+  // (table_read_local to sent_addr). An output uses the slot and data copies
+  // only in a cycle in which its own select is set, so they hold the same
+  // values as a shared copy would at every use.
+  logic [7:0]      read_select_local;
+  logic [7:0]      write_select_local;
+  logic [7:0][3:0] slot_local;
+  logic [7:0][6:0] wdata_local;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      table_write_local <= 1'b0;
-      table_read_local <= 1'b0;
-    end else begin
-      table_write_local <= table_write;
-      table_read_local <= table_read;
+  for (genvar output_index = 0; output_index < 8; output_index++) begin : g_request
+    logic addressed;
+
+    assign addressed = table_addr[6:4] == 3'(output_index);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_select_local[output_index] <= 1'b0;
+        write_select_local[output_index] <= 1'b0;
+      end else begin
+        read_select_local[output_index] <= table_read && addressed;
+        write_select_local[output_index] <= table_write && addressed;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    table_addr_local <= table_addr;
-    table_wdata_local <= table_wdata;
+    always_ff @(posedge clk) begin
+      if ((table_read || table_write) && addressed) begin
+        slot_local[output_index] <= table_addr[3:0];
+      end
+      if (table_write && addressed) begin
+        wdata_local[output_index] <= table_wdata;
+      end
+    end
   end
 
   logic [7:0]      request_valid;
@@ -73,7 +91,7 @@ module slot_crossbar (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_write_local && table_addr_local[6:4] == 3'(output_index)),
+      .enable      (write_select_local[output_index]),
       .reset_active(reset),
       .test_scan_en(test_scan_en),
       .gated_clk   (table_clk)
@@ -85,10 +103,10 @@ module slot_crossbar (
       logic [6:0] entry;
       logic [6:0] entry_data;
 
-      assign entry_data = (table_wdata_local & ~{7{reset}}) | (IDENTITY & {7{reset}});
+      assign entry_data = (wdata_local[output_index] & ~{7{reset}}) | (IDENTITY & {7{reset}});
 
       always_ff @(posedge table_clk) begin
-        if (reset || table_addr_local[3:0] == 4'(slot)) begin
+        if (reset || slot_local[output_index] == 4'(slot)) begin
           entry <= entry_data;
         end
       end
@@ -116,8 +134,8 @@ module slot_crossbar (
     logic [1:0] word_bank;
 
     assign granted = grant[0][output_index] | grant[1][output_index] | grant[2][output_index] | grant[3][output_index];
-    assign read_select = table_read_local && table_addr_local[6:4] == 3'(output_index);
-    assign lookup_slot = read_select ? table_addr_local[3:0] : {fetch_group[output_index], step};
+    assign read_select = read_select_local[output_index];
+    assign lookup_slot = read_select ? slot_local[output_index] : {fetch_group[output_index], step};
     assign channel = slot_channel[lookup_slot];
     assign send = (active || fetch_valid[output_index]) && (!waiting || granted) && !read_select;
 
