@@ -77,8 +77,25 @@ for round in $(seq 0 "$rounds"); do
     break
   fi
   next=$dir/6_3_eco_$((round + 1)).odb
-  ECO_IN=$db ECO_TAG=$tag ECO_OUT=$next run "eco-$name $((round + 1))" "$dir/logs/6_3_eco_$((round + 1)).log" \
-    "$openroad" -no_init -no_splash -exit flow/scripts/eco.tcl
+  log=$dir/logs/6_3_eco_$((round + 1)).log
+
+  # A repair round that stops on a tool error writes no database and the
+  # best one so far is kept. In run T9 the third round's setup repair
+  # stopped with RSZ-0074 (no tree from the global routes of an arbiter net)
+  # after two rounds that had gained.
+  rm -f "$next"
+  echo "eco-$name $((round + 1)) started"
+  start=$(date +%s)
+  if ! ECO_IN=$db ECO_TAG=$tag ECO_OUT=$next "$openroad" -no_init -no_splash -exit flow/scripts/eco.tcl > "$log" 2>&1; then
+    grep -E '^\[ERROR|^Error' "$log" | tail -3
+    if [ -f "$next" ] || ! grep -q '^\[ERROR RSZ' "$log"; then
+      echo "eco-$name $((round + 1)) failed, see $log"
+      exit 1
+    fi
+    echo "eco-$name round $((round + 1)) stopped on a repair error; the database of round $round is kept"
+    break
+  fi
+  echo "eco-$name $((round + 1)) done in $(( $(date +%s) - start )) s"
   db=$next
 done
 cp "$best" "$dir/6_3_eco.odb"
