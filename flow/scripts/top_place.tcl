@@ -16,51 +16,6 @@ set held [hold_read_capture {u_bank0/* u_bank1/* u_bank2/* u_bank3/*}]
 # Port buffers stay at their pins, or the placer drags them towards the logic
 lappend held {*}[hold_port_buffers]
 
-# Bank arbiters beside their banks
-#
-# An arbiter picks its winner's address from its request holders and
-# drives it to the bank's read address pins in the same cycle. Placed freely
-# it sat between the requesters and its bank, and in run T9 the winner's
-# address crossed 2.2 mm of repeaters after the round-robin logic and missed
-# setup at u_bank3's B_ADDR by 0.128 ns. The holders and the last winner
-# are held in a block above the bank's read address pins, so only the
-# registered requests and grants cross the strip, with over 2 ns to spare
-# in T9.
-set dbu [$block getDbUnitsPerMicron]
-set pitch_x [expr {round(24 * $dbu)}]
-set pitch_y [expr {round(7.56 * $dbu)}]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set macro [find_macro u_bank$bank/*]
-  set pins {}
-  foreach iterm [$macro getITerms] {
-    if {[string match B_ADDR* [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  set centre [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
-  set registers {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp "^u_crossbar/g_bank\\\[$bank\\\]\\.u_arbiter/(held|last)" $name]
-        && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
-      lappend registers $inst
-    }
-  }
-  set columns 9
-  set index 0
-  set base_y [expr {[[$macro getBBox] yMax] + round(20 * $dbu)}]
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    $inst setLocation [expr {$centre + ($column - $columns / 2) * $pitch_x}] [expr {$base_y + $row * $pitch_y}]
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    incr index
-  }
-  puts "place: [llength $registers] registers of bank $bank's arbiter held above its read address pins"
-}
-
 # Scan heads beside the port buffers of their scan inputs
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
