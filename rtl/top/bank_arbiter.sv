@@ -19,46 +19,63 @@ module bank_arbiter (
   logic [7:0][8:0] held_addr;
 
   // Round robin from the output after the last winner
-  logic [2:0]  last;
-  logic [2:0]  first;
-  logic [15:0] doubled;
-  logic [7:0]  rotated;
-  logic [2:0]  offset;
-  logic [2:0]  winner;
+  //
+  // The winner is one-hot, and the last winner is kept as the mask of the
+  // outputs after it: the lowest held output above the last winner wins,
+  // or else the lowest held output. The address goes out through an
+  // AND-OR of the holders. An index form (rotate, priority encode, add,
+  // then an 8:1 multiplexer on three high-fanout select bits) took 5.4 ns
+  // of the cycle before 2.2 mm of repeaters to u_bank3 in run T9 and
+  // missed setup by 0.066 ns.
+  logic [7:0] after_last;
+  logic [7:0] after_held;
+  logic [7:0] first_after;
+  logic [7:0] first_held;
+  logic [7:0] winner;
 
-  assign first = last + 3'd1;
-  assign doubled = {held, held};
-  assign rotated = 8'(doubled >> first);
+  assign after_held = held & after_last;
 
   always_comb begin
-    offset = 3'd0;
-    for (int index = 7; index >= 0; index--) begin
-      if (rotated[index]) begin
-        offset = 3'(index);
+    first_after = '0;
+    first_held = '0;
+    for (int source = 7; source >= 0; source--) begin
+      if (after_held[source]) begin
+        first_after = 8'(1) << source;
+      end
+      if (held[source]) begin
+        first_held = 8'(1) << source;
       end
     end
   end
 
-  assign winner = first + offset;
+  assign winner = |after_held ? first_after : first_held;
   assign read = |held;
-  assign read_addr = held_addr[winner];
+
+  always_comb begin
+    read_addr = '0;
+    for (int source = 0; source < 8; source++) begin
+      read_addr = read_addr | (held_addr[source] & {9{winner[source]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= '0;
-      last <= 3'd7;
+      after_last <= '0;
       grant <= '0;
     end else begin
       for (int source = 0; source < 8; source++) begin
         if (request[source]) begin
           held[source] <= 1'b1;
-        end else if (read && winner == 3'(source)) begin
+        end else if (winner[source]) begin
           held[source] <= 1'b0;
         end
-        grant[source] <= read && winner == 3'(source);
+        grant[source] <= winner[source];
       end
       if (read) begin
-        last <= winner;
+        for (int source = 0; source < 8; source++) begin
+          after_last[source] <= |(winner & ((8'(1) << source) - 8'(1)));
+        end
       end
     end
   end
