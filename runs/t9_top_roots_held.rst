@@ -75,11 +75,15 @@ repeaters after the round-robin logic. Picture:
 arbiter's area and the read address pins of ``u_bank3`` framed in red, by
 ``flow/scripts/layout_png.py``).
 
-The answer is in the top's placement (e7de275, run T10): each arbiter's
-request holders and last winner are held above its bank's read address
-pins during global placement, so only registered requests and registered
-grants cross the strip. The grants had over 2 ns to spare in T9's round 2
-(2.16 to 2.67 ns by bank), the holders' inputs 1.25 to 2.46 ns.
+Two answers were tried. Holding each arbiter's request holders and last
+winner above its bank's read address pins during global placement (e7de275,
+run T10) cut the address path at placement but left 928 global-route
+overflows, since every request bus then ran the length of the strip; it
+was reverted and T10's route stopped. The arbiter's own logic was then
+made shorter (1a8ebf3): a one-hot round robin and an AND-OR of the holders
+in place of the index arithmetic and the 8:1 multiplexer. The grants had
+over 2 ns to spare in T9's round 2 (2.16 to 2.67 ns by bank), the holders'
+inputs 1.25 to 2.46 ns.
 
 Not run on T9: DRC, LVS, the other sign-off checks, flat timing and the own
 checks.
