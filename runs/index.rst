@@ -81,6 +81,12 @@ P7    edcc63a    audio_part     global route          +0.008    0.000     +0.053
 T6    edcc63a    audio_shuffle  clock tree            +0.070    0.000     +0.079     -        -     11.701
 T6    edcc63a    audio_shuffle  global route          +0.107    0.000     +0.053     114      -     11.701
 T6    edcc63a    audio_shuffle  routed (flow RC)      -1.525    -         -0.104     -        -     11.701
+T9    a90ea9e    audio_shuffle  clock tree            +0.049    0.000     +0.072     -        -     11.701
+T9    a90ea9e    audio_shuffle  global route          +0.133    0.000     +0.062     0        -     11.701
+T9    a90ea9e    audio_shuffle  final (sign-off RC)   -0.066    -0.088    +0.110     -        -     11.701
+T9    a90ea9e    audio_shuffle  sign-off, timing only -0.066    -0.088    +0.110     -        -     11.701
+T10   a90ea9e    audio_shuffle  global route          +0.075    0.000     +0.070     928      -     11.701
+E2    e634d43    audio_part     late ECO replay       +0.063    0.000     +0.027     -        -     2.349
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -137,3 +143,11 @@ Records:
 * :doc:`t6_top_tree_balance`: the top's second clock-tree attempt, the same
   fault in its leaf balance and the trunk's slower west routes, judged on a
   routed database before the ECO rounds.
+* :doc:`t9_top_roots_held`: the crossbar's per-output table requests and the
+  top tree's roots held while the local trees are built, on C3's partition,
+  to a timing-only sign-off; the ECO round that stopped on a resizer error;
+  and T10, the arbiter holders placed at their banks, stopped at global
+  route.
+* :doc:`e2_late_eco_tracks`: the late ECO replayed on C3's partition, why
+  seven neighbour nets were routed again, and the new cells on free Metal2
+  tracks.

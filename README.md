@@ -106,10 +106,25 @@ survivors):
   answers one cycle later. C3 missed setup on that path by 0.072 ns (run
   C3), and T7 by 0.081 ns. Run T8 builds it on C3's partition and misses
   by 0.015 ns on one endpoint, the local request register's fanout, with
-  its register skew at 1.179 ns for a cause not yet found.
+  its register skew at 1.179 ns.
+* a90ea9e: each crossbar output registers its own decoded table request.
+  Run T9 no longer shows the table paths among its worst.
+* 1a8ebf3: each bank arbiter picks a one-hot winner from a mask of the
+  outputs after its last winner and sends the address through an AND-OR.
+  T9 missed setup by 0.066 ns at `u_bank3`'s read address, after 5.4 ns in
+  the old arbiter's index arithmetic and 2.2 mm of repeaters. A bounded
+  equivalence run of the old and new arbiter found no difference.
 
 The flow changed in the partition's leaf balance and memory taps (e634d43,
-run P7) and in the top's tree (c0f590c, runs T6 and T7).
+run P7) and in the top's tree (c0f590c, runs T6 and T7). The tree builder
+moved a trunk tap 513 um in T8, which made its register skew 1.179 ns. The
+taps and gates are now held while it runs (a90ea9e), and T9 reads 0.449 ns
+register skew and 0.273 ns port skew, with the clocks check passed. The
+ECO loop keeps its best round when a round stops on a resizer error
+(102ac1d). The late ECO places its cells where their pins have free Metal2
+tracks (596b49a), and its replay on C3's partition routes only its own six
+nets again (run E2). Holding the bank arbiters beside their banks
+(e7de275, run T10) left 928 global-route overflows and was reverted.
 
 Build C3 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
 e634d43. It ran in one piece in 4 h 56 min. Its partition signs off
