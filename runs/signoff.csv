@@ -26,28 +26,28 @@ audio_part_eco,synth_cells,42607
 audio_part_eco,timed_endpoints,37388
 audio_part_eco,wire_length_um,3.50984e+06
 audio_shuffle,bench_mac_cycles,1383
-audio_shuffle,cell_area_um2,707986
+audio_shuffle,cell_area_um2,719208
 audio_shuffle,core_area_um2,1.13835e+07
 audio_shuffle,die_area_um2,1.17009e+07
 audio_shuffle,excepted_endpoints,0
 audio_shuffle,exceptions,2
-audio_shuffle,hold_slack_ns,0.104135
+audio_shuffle,hold_slack_ns,0.110076
 audio_shuffle,period_ns,8.695
-audio_shuffle,power_mw,155.054
-audio_shuffle,setup_slack_ns,-0.450838
-audio_shuffle,synth_cells,27409
-audio_shuffle,timed_endpoints,21676
-audio_shuffle,wire_length_um,3.29372e+06
+audio_shuffle,power_mw,156.421
+audio_shuffle,setup_slack_ns,0.075792
+audio_shuffle,synth_cells,28286
+audio_shuffle,timed_endpoints,22238
+audio_shuffle,wire_length_um,3.2078e+06
 audio_shuffle_eco,bench_mac_cycles,1383
-audio_shuffle_eco,cell_area_um2,703525
+audio_shuffle_eco,cell_area_um2,719208
 audio_shuffle_eco,core_area_um2,1.13835e+07
 audio_shuffle_eco,die_area_um2,1.17009e+07
 audio_shuffle_eco,excepted_endpoints,0
 audio_shuffle_eco,exceptions,2
-audio_shuffle_eco,hold_slack_ns,0.104968
+audio_shuffle_eco,hold_slack_ns,0.110076
 audio_shuffle_eco,period_ns,8.695
 audio_shuffle_eco,power_mw,154.196
-audio_shuffle_eco,setup_slack_ns,-0.34008
-audio_shuffle_eco,synth_cells,27409
-audio_shuffle_eco,timed_endpoints,21670
-audio_shuffle_eco,wire_length_um,3.24625e+06
+audio_shuffle_eco,setup_slack_ns,0.075792
+audio_shuffle_eco,synth_cells,28286
+audio_shuffle_eco,timed_endpoints,22238
+audio_shuffle_eco,wire_length_um,3.2078e+06
