@@ -87,6 +87,11 @@ T9    a90ea9e    audio_shuffle  final (sign-off RC)   -0.066    -0.088    +0.110
 T9    a90ea9e    audio_shuffle  sign-off, timing only -0.066    -0.088    +0.110     -        -     11.701
 T10   a90ea9e    audio_shuffle  global route          +0.075    0.000     +0.070     928      -     11.701
 E2    e634d43    audio_part     late ECO replay       +0.063    0.000     +0.027     -        -     2.349
+C6    61e71e8    audio_part     sign-off, full: PASS  +0.065    0.000     +0.027     -        0     2.349
+C6    61e71e8    audio_shuffle  global route          +0.203    0.000     +0.062     2        -     11.701
+C6    61e71e8    audio_shuffle  final (sign-off RC)   +0.076    0.000     +0.110     -        -     11.701
+C6    61e71e8    audio_shuffle  sign-off, full: FAIL  +0.076    0.000     +0.110     -        0     11.701
+C6    61e71e8    both           flat timing           -0.212    -         +0.003     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -151,3 +156,7 @@ Records:
 * :doc:`e2_late_eco_tracks`: the late ECO replayed on C3's partition, why
   seven neighbour nets were routed again, and the new cells on free Metal2
   tracks.
+* :doc:`c6_clean_build`: ``make signoff`` from a clean checkout at 61e71e8,
+  the partition signed off and the top passing every check but the two
+  its checkout's stale figures and pending row failed; the top's figures
+  recorded from it.

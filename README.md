@@ -126,6 +126,22 @@ tracks (596b49a), and its replay on C3's partition routes only its own six
 nets again (run E2). Holding the bank arbiters beside their banks
 (e7de275, run T10) left 928 global-route overflows and was reverted.
 
+Build C6 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
+61e71e8, which carries all of the above. Its partition equals C3's stage
+by stage and signs off **SIGNOFF PASS** again. Its top passes 28 checks,
+DRC (4,294 s) and LVS among them, with setup +0.076 ns, hold +0.110 ns,
+register skew 0.403 ns and port skew 0.154 ns. It fails only `slack`,
+because the checkout still held the pending row of the old miss and
+nothing failed under it, and `record`, because the checkout still held
+T4's figures. Both are answered at 37c85dc: the row is gone and the top's
+figures were recorded from C6's own databases. The own checks fail on
+flat timing alone, at -0.212 ns on a top path that the sign-off times at
++0.076 ns, for a cause not yet found. The ECO levels of C6 were still
+running when this was written. No build from a clean checkout has yet
+passed both levels at one commit. The next one, at a commit after
+37c85dc, is the release candidate. C6's record is
+`runs/c6_clean_build.rst`.
+
 Build C3 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
 e634d43. It ran in one piece in 4 h 56 min. Its partition signs off
 **SIGNOFF PASS** (29 checks, `record` against C2's figures included; setup
