@@ -11,7 +11,13 @@ set suffixes {
   fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
 }
 lassign [dict get $suffixes $corner] cells sram_suffix
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+
+# The standard cells come from the flow's platform, as the flow and the
+# sign-off read them. The kit's own copy is a later revision (0.1.4 against
+# 0.1.3) whose cells read 1% to 8% slower: on build C6 it put the top's
+# worst path at -0.212 ns, which the sign-off and this run with the
+# platform's copy both time at +0.076 ns.
+read_liberty /opt/orfs/flow/platforms/ihp-sg13g2/lib/$cells.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/$sram$sram_suffix.lib
 }
