@@ -127,6 +127,14 @@ Its worst path is the top's own ``u_house/line_index[0]`` to
 stage the flat run reads every cell 1% to 8% slower (``_1828_`` 0.445
 against 0.423 ns, ``_1838_`` 0.467 against 0.434 ns) and the launch clock
 43 ps later, so the data path alone differs by 0.15 ns before the
-repeaters. The flat run reads the flow's extracted SPEF of the corner, the
-sign-off its own extraction; which of the two inputs makes the difference
-was not found.
+repeaters. The cause is the standard-cell Liberty: the check read the kit's copy
+(revision 0.1.4), while the flow and the sign-off read the platform's
+(revision 0.1.3). One session of the check at func slow with the
+platform's copy read +0.076 ns on the same path, and the whole check with
+that change (16e8b4c) passes on
+C6's frozen databases::
+
+    PASS flat timing: setup WNS 0.076 ns (func slow), hold WNS 0.027 ns (shift fast), SPEF of both levels, propagated clocks
+
+The later revision's slower cells are a risk for whoever builds with it,
+since the flow and the sign-off both time with the older one.
