@@ -136,7 +136,9 @@ nothing failed under it, and `record`, because the checkout still held
 T4's figures. Both are answered at 37c85dc: the row is gone and the top's
 figures were recorded from C6's own databases. The own checks fail on
 flat timing alone, at -0.212 ns on a top path that the sign-off times at
-+0.076 ns, for a cause not yet found. The ECO levels of C6 were still
++0.076 ns. The check had read the kit's later standard-cell Liberty where
+the flow and the sign-off read the platform's; with the platform's it
+passes on C6's databases (16e8b4c). The ECO levels of C6 were still
 running when this was written. No build from a clean checkout has yet
 passed both levels at one commit. The next one, at a commit after
 37c85dc, is the release candidate. C6's record is
