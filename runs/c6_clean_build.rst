@@ -138,3 +138,37 @@ C6's frozen databases::
 
 The later revision's slower cells are a risk for whoever builds with it,
 since the flow and the sign-off both time with the older one.
+
+ECO levels and the end of the run
+---------------------------------
+
+The late ECO on C6's partition added its 3 cells and routed only its own
+6 nets again, as in run E2. The run ended at 03:08, 4 h 19 min after its
+start, in one piece::
+
+    step                 failed  wall_s  verdict
+    audio_part                0    2447  SIGNOFF PASS audio_part: 29 passed
+    audio_part_eco            1    2311  SIGNOFF FAIL audio_part_eco (not signed off): 29 passed; failed: goals
+    audio_shuffle             1    4299  SIGNOFF FAIL audio_shuffle (not signed off): 28 passed; failed: slack, record
+    audio_shuffle_eco         1    1087  SIGNOFF FAIL audio_shuffle_eco (not signed off): 27 passed; failed: slack, levels, record; open: frozen
+    checks                    1    2958  own checks
+
+    audio_part_eco   fail pending/nets_rerouted: nothing fails under the pending row audio_part_eco:goals:nets_rerouted: remove the row
+                     (cells_added 3, nets_rerouted 6; frozen 6 of 6, no start cell moved; record 15 of 15)
+    audio_shuffle_eco fail pending/*: nothing fails under the pending row audio_shuffle*:slack: remove the row
+                     fail levels: audio_part: build/signoff/audio_part_eco/report.json says FAIL
+                     fail record: cell_area_um2, setup_slack_ns, synth_cells, timed_endpoints against C2's figures
+                     open frozen: the tool: row on the outline's core, as before
+
+Every failure of the ECO levels comes from the checkout as well: the two
+pending rows with nothing under them, the ECO top's `levels` following the
+ECO partition's verdict, and C2's figures. All were answered before the
+ECO steps ran (37c85dc removes the rows and records the ECO top's figures
+from C6), but the run reads the checkout it started from. The ECO top's
+power and bench figures were not renewed: a `--only bench,power --record`
+run beside the ECO partition's sign-off read 35.9 mW, since the
+partition's own power comes from that sign-off's report, which the running
+step had emptied, and that figure was not kept.
+
+What was not run on C6: a sign-off from a checkout that holds its own
+figures and rows, which is the next clean build.

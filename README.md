@@ -138,8 +138,9 @@ figures were recorded from C6's own databases. The own checks fail on
 flat timing alone, at -0.212 ns on a top path that the sign-off times at
 +0.076 ns. The check had read the kit's later standard-cell Liberty where
 the flow and the sign-off read the platform's; with the platform's it
-passes on C6's databases (16e8b4c). The ECO levels of C6 were still
-running when this was written. No build from a clean checkout has yet
+passes on C6's databases (16e8b4c). The ECO levels of C6 pass every check
+but those that read the same stale rows and figures, and `levels`, which
+follows them; the run took 4 h 19 min in one piece. No build from a clean checkout has yet
 passed both levels at one commit. The next one, at a commit after
 37c85dc, is the release candidate. C6's record is
 `runs/c6_clean_build.rst`.
