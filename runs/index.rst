@@ -92,6 +92,9 @@ C6    61e71e8    audio_shuffle  global route          +0.203    0.000     +0.062
 C6    61e71e8    audio_shuffle  final (sign-off RC)   +0.076    0.000     +0.110     -        -     11.701
 C6    61e71e8    audio_shuffle  sign-off, full: FAIL  +0.076    0.000     +0.110     -        0     11.701
 C6    61e71e8    both           flat timing           -0.212    -         +0.003     -        -     11.701
+C6    61e71e8    audio_part     ECO sign-off: FAIL    +0.064    0.000     +0.027     -        0     2.349
+C6    61e71e8    audio_shuffle  ECO sign-off: FAIL    +0.076    0.000     +0.110     -        0     11.701
+C6    61e71e8    both           flat timing, fixed    +0.076    0.000     +0.027     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
