@@ -1,4 +1,5 @@
-# The project's own checks: scan shift, four-state reset run, flat timing, utilization and clocks
+# The project's own checks: scan shift, four-state reset run, flat timing, utilization and clocks,
+# strict antenna ratios of the top's GDS
 
 SHELL := /bin/bash
 CHECKS := scripts/checks
@@ -22,14 +23,14 @@ CHECK_TOP_SPEF ?= build/audio_shuffle/6_final.spef
 CHECK_PART_CHAINS ?= build/audio_part/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= build/audio_shuffle/reports/scan_chains.txt
 
-.PHONY: checks checks-bad scan-shift-part scan-shift-top four-state-part four-state-top flat-timing eco-top-same eco-top-same-bad \
+.PHONY: checks checks-bad antenna-strict antenna-strict-eco scan-shift-part scan-shift-top four-state-part four-state-top flat-timing eco-top-same eco-top-same-bad \
         flat-timing-estimate flat-timing-eco clock-figures-part clock-figures-top scan-shift-part-bad four-state-part-bad \
         four-state-top-bad flat-timing-bad clock-figures-part-bad
 
 # Every check runs, one after another, whatever an earlier one gives; the
 # target fails at the end and names each check that failed
 CHECK_LIST := scan-shift-part scan-shift-top four-state-part four-state-top clock-figures-part clock-figures-top \
-              flat-timing flat-timing-eco eco-top-same
+              flat-timing flat-timing-eco eco-top-same antenna-strict antenna-strict-eco
 CHECK_BAD_LIST := scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad \
                   eco-top-same-bad
 
@@ -81,6 +82,19 @@ ECO_TOP_SAME = $(CHECKS)/eco_top_same.sh build/audio_shuffle build/eco/audio_shu
 
 eco-top-same:
 	$(ECO_TOP_SAME) build/eco/audio_part/audio_part.lef
+
+# Antenna ratios of the top's GDS, partitions and banks included, with a
+# diode counted on a layer only where the wiring up to it joins the net
+CHECK_TOP_GDS ?= build/audio_shuffle/6_final.gds
+
+antenna-strict: $(CHECK_TOP_GDS)
+	$(CHECKS)/antenna_strict.sh $(CHECK_TOP_GDS) audio_shuffle $(CHECKS_DIR)/antenna_strict
+
+# The same on the late ECO's top, whose partitions are the ECO partition
+CHECK_ECO_TOP_GDS ?= build/eco/audio_shuffle/6_final.gds
+
+antenna-strict-eco: $(CHECK_ECO_TOP_GDS)
+	$(CHECKS)/antenna_strict.sh $(CHECK_ECO_TOP_GDS) audio_shuffle $(CHECKS_DIR)/antenna_strict_eco
 
 FLAT_ESTIMATE = --no-spef $(if $(filter 2_% 3_% 4_%,$(CHECK_STAGE)),--ideal)
 

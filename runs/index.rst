@@ -95,6 +95,7 @@ C6    61e71e8    both           flat timing           -0.212    -         +0.003
 C6    61e71e8    audio_part     ECO sign-off: FAIL    +0.064    0.000     +0.027     -        0     2.349
 C6    61e71e8    audio_shuffle  ECO sign-off: FAIL    +0.076    0.000     +0.110     -        0     11.701
 C6    61e71e8    both           flat timing, fixed    +0.076    0.000     +0.027     -        -     11.701
+A1    61e71e8    audio_shuffle  strict antenna: FAIL  -         -         -          -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -163,3 +164,7 @@ Records:
   the partition signed off and the top passing every check but the two
   its checkout's stale figures and pending row failed; the top's figures
   recorded from it.
+* :doc:`a1_top_antenna_strict`: the top's GDS of C6 under the kit's antenna
+  deck with diodes counted layer by layer: two input gates of ``u_bank1``'s
+  memory over the check's 220, the router's ratios beside the deck's, and
+  the own check it became.
