@@ -9,15 +9,17 @@ chip integrator places the top as a block. The partitions are already placed
 inside it, and their own views matter only for flat timing, for an ECO of the
 partition and for checking the figures below.
 
-Release 1.0 comes from run C2, a build of both levels and the late ECO
-from a clean checkout (``make signoff``). ``audio_part`` is signed off
-(SIGNOFF PASS); ``audio_shuffle`` is open on setup slack alone (SIGNOFF
-OPEN). Every figure here names the run that made it. Runs P3 (partition) and
-T3 (top) produced the routed databases, GDS and hand-off views first
-described in their run records, runs P6 and T4 (and E1 for the late change)
-the next ones, and C2 the current ones, which the last section lists with
-what has not been run. Figures further down that name P3, T3, P6 or T4 have
-not been read again on C2.
+Release 1.1 comes from build C8, a build of both levels and the late ECO
+from a clean checkout (``make signoff``) in one piece. ``audio_part`` and
+``audio_shuffle`` are signed off (SIGNOFF PASS), and so is the late ECO's
+partition. The ECO top is open on one ``tool:`` row of the sign-off's
+``frozen`` check. Every figure here names the run that made it. Runs P3
+(partition) and T3 (top) produced the routed databases, GDS and hand-off
+views first described in their run records. Runs P6 and T4 (and E1 for
+the late change) produced the next ones, C2 those of release 1.0, and C8
+the current ones, which the last section lists with what has not been run.
+Figures further down that name P3, T3, P6, T4 or C2 have not been read
+again on C8.
 
 Outlines and placement
 ----------------------
@@ -551,7 +553,7 @@ scan paths through a partition. Run T3's worst setup path at the top is one of
 them (``test_scan_in[13]`` into ``u_part2``).
 
 ``make handoff`` builds both levels to their views and GDS and copies them into
-``build/handoff/LEVEL``. The set there now was written from runs P3 and T3.
+``build/handoff/LEVEL``. The set there now was written by build C8.
 
 ======================================= ======================================================================
 file                                    contents
@@ -581,46 +583,53 @@ What has been run
      - ``audio_part``
      - ``audio_shuffle``
    * - routed database, GDS, views
-     - run C2 (P6 and P3 before it)
-     - run C2 on C2's partition views (T4 and T3 before it)
+     - build C8, equal byte for byte to C6's and C3's
+     - build C8 on C8's partition views, equal byte for byte to C6's
    * - full sign-off run
-     - C2, every check, DRC included: SIGNOFF PASS, 29 checks (2,976 s)
-     - C2, every check, DRC with the extra rules included: SIGNOFF OPEN, 29 checks pass, ``slack`` open (5,501 s)
+     - C8, every check, DRC included: SIGNOFF PASS, 29 checks (2,495 s)
+     - C8, every check, DRC with the extra rules included: SIGNOFF PASS, 30 checks (4,426 s)
    * - setup, slow corner, sign-off
-     - +0.046 ns (C2)
-     - -0.340 ns on one scan input, and -0.075 and -0.001 ns on two formatter registers from ``u_reset/clear_done``, against the partition's views (C2)
+     - +0.065 ns (C8)
+     - +0.076 ns, ``u_house/line_index[0]`` to ``u_house/pending[4]``, against the partition's views (C8)
    * - hold, sign-off
-     - +0.044 ns, fast corner (C2)
-     - +0.105 ns, fast corner (C2)
-   * - port register skew, slow corner
-     - 0.161 ns, limit 0.5 ns (C2)
-     - 0.372 ns, limit 0.5 ns (C2)
+     - +0.027 ns, fast corner (C8)
+     - +0.110 ns, fast corner (C8)
+   * - register skew and port register skew, slow corner
+     - 0.439 ns and 0.099 ns, port limit 0.5 ns (C8)
+     - 0.403 ns and 0.154 ns, port limit 0.5 ns (C8)
    * - static IR drop
-     - 0.048% (C2)
-     - 0.093% with the bumps as sources, the partitions at 30.09 mW each (C2)
+     - 0.047% (C8)
+     - 0.078% with the bumps as sources, the partitions at 30.13 mW each (C8)
    * - DRC
-     - no violation (C2; the kit's SRAM a black box)
-     - no violation, every deck (C2; the partition a black box checked by its own run)
+     - no violation (C8; the kit's SRAM a black box; density not checked)
+     - no violation, every deck (C8; the partition a black box checked by its own run; density not checked)
+   * - strict antenna ratios (own check, after C8)
+     - no gate flagged inside the partitions (checked within the top's GDS)
+     - two input gates of ``u_bank1``'s memory at 251.2 and 228.7 against the check's 220, seven more between 200 and 220 (run A1 on C6's and C8's GDS); the router, the kit's deck and the sign-off pass them
    * - LVS
-     - passed (C2)
-     - passed (C2), the partition a black box checked by its own run
+     - passed (C8)
+     - passed (C8), the partition a black box checked by its own run
    * - gate-level bench runs
-     - 18 of 18, synthesis and final netlists (C2)
-     - 18 of 18, synthesis and final netlists (C2)
+     - 18 of 18, synthesis and final netlists (C8)
+     - 18 of 18, synthesis and final netlists (C8)
    * - scan shift
-     - passed, 9,194 flip-flops in 4 chains (C2)
-     - passed, 41,894 flip-flops in 20 chains (C2)
+     - passed, 9,194 flip-flops in 4 chains (C8)
+     - passed, 42,040 flip-flops in 20 chains (C8)
    * - four-state reset run
-     - passed, frozen RTL
-     - passed, frozen RTL
+     - passed (C8)
+     - passed (C8)
    * - flat timing of both levels
      - -
-     - failed (C2): setup -0.626 ns on the same scan input; hold passes in both modes at both corners (+0.023 ns); the same with the ECO partition
+     - passed (C8): setup +0.076 ns (func slow), hold +0.027 ns (shift fast); the same with the ECO partition
    * - late change (ECO)
-     - on C2's partition: 3 cells added, 6 nets routed again; SIGNOFF PASS, every check (setup +0.045 ns, hold +0.044 ns)
-     - the top's GDS and timing views with the ECO partition built; SIGNOFF OPEN on ``slack`` as the top and on ``frozen``'s outline item, a ``tool:`` row (C2)
+     - on C8's partition: 3 cells added, 6 nets routed again; SIGNOFF PASS, every check (setup +0.064 ns, hold +0.027 ns)
+     - the top's GDS and timing views with the ECO partition built; SIGNOFF OPEN on ``frozen``'s outline item alone, a ``tool:`` row (C8)
 
 Every open item stands in ``signoff/pending`` with its figure, cause and
 attempts. The top's sign-off timing rests on the partition's timing views;
-the flat timing of both levels reads the scan-input path 0.29 ns worse than
-the top against the views, and agrees that hold passes.
+the flat timing of both levels agrees with it on C8 (+0.076 ns on the same
+path). Flat timing, the flow and the sign-off all read the platform's
+standard-cell Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4)
+reads cells 1% to 8% slower, and with it the flat run of C6 read -0.212 ns
+on this path. Building or timing with the newer revision is not covered by
+this release.

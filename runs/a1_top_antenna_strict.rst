@@ -1,5 +1,5 @@
-A1: strict antenna ratios of the top's GDS (build C6)
-=====================================================
+A1: strict antenna ratios of the top's GDS (builds C6 and C8)
+=============================================================
 
 A probe of the top's final GDS of build C6 (commit 61e71e8) with the kit's
 antenna deck made stricter at run time: a protection diode counts on a
@@ -37,6 +37,10 @@ gates::
        201.8  Ant.b_Metal4       at (1816.18, 2276.15)   u_crossbar/g_bank[1].u_arbiter/_515_ (mux2)
        200.6  Ant.b_Metal3       at (4437.29, 2195.55)   inside u_bank3's memory
     FAIL strict antenna audio_shuffle: 4 gate shapes over 220, worst 251.2 at (2068.55, 2159.32)
+
+The same script on the top's GDS of build C8 (the same layout; its
+database equals C6's byte for byte) gave the same 18 gate shapes and
+figures, and failed the same way (1,678 s, beside C8's top sign-off).
 
 Nothing inside the four partitions is flagged: their inputs have the
 edge diodes of ``flow/scripts/edge_diodes.tcl``. Eight of the nine gates

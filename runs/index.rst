@@ -96,6 +96,11 @@ C6    61e71e8    audio_part     ECO sign-off: FAIL    +0.064    0.000     +0.027
 C6    61e71e8    audio_shuffle  ECO sign-off: FAIL    +0.076    0.000     +0.110     -        0     11.701
 C6    61e71e8    both           flat timing, fixed    +0.076    0.000     +0.027     -        -     11.701
 A1    61e71e8    audio_shuffle  strict antenna: FAIL  -         -         -          -        -     11.701
+C8    4741200    audio_part     sign-off, full: PASS  +0.065    0.000     +0.027     -        0     2.349
+C8    4741200    audio_shuffle  sign-off, full: PASS  +0.076    0.000     +0.110     -        0     11.701
+C8    4741200    audio_part     ECO sign-off: PASS    +0.064    0.000     +0.027     -        0     2.349
+C8    4741200    audio_shuffle  ECO sign-off: OPEN    +0.076    0.000     +0.110     -        0     11.701
+C8    4741200    both           flat timing: PASS     +0.076    -         +0.027     -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -168,3 +173,7 @@ Records:
   deck with diodes counted layer by layer: two input gates of ``u_bank1``'s
   memory over the check's 220, the router's ratios beside the deck's, and
   the own check it became.
+* :doc:`c8_release_build`: ``make signoff`` from a clean checkout of
+  4741200 in one piece, release 1.1: SIGNOFF PASS at the partition, the
+  top and the ECO partition, the ECO top OPEN on its ``tool:`` row, every
+  own check passed, stage times.

@@ -8,9 +8,9 @@ any of the 128 slots of eight rebuilt output streams. The top level
 `audio_shuffle` holds four copies of the hardened partition `audio_part` and four
 two-port sample banks.
 
-![audio_shuffle, the GDS of run C2](runs/img/audio_shuffle_c2_gds.png)
+![audio_shuffle, the GDS of build C8](runs/img/audio_shuffle_c8_gds.png)
 
-*The top's GDS of the release run C2 with every cell drawn
+*The top's GDS of the release build C8 with every cell drawn
 (`flow/scripts/gds_png.py`): the four partitions side by side, each with its
 history memories at its west and east edges and its coefficient memory along
 its south edge, the four sample banks in the band along the north edge, the
@@ -25,73 +25,127 @@ beside it take no cells.*
 
 ## Status
 
-Release 1.0 is commit a91d9b6, which records the verdicts of run C2 (git
-tag `release-1.0` on the commit that names it). C2 is the build from a
-clean checkout: `make -j2 NUM_CORES=6 signoff` in a fresh clone, started
-at commit c469d93 and restarted at commit 2245f6e, whose flow differs only
-in the top's extra ECO round; the commits between also change the sign-off
-schedule and configurations, the pending list and the records. The run's
-restarts, its one hand-run stage and the sign-off runs repeated by hand
-after figures were recorded are in its record, `runs/c2_clean_build.rst`;
-C2 did not run in one piece. The RTL is the frozen one of 70232d2 with one
-change whose reason came from the sign-off's `rtl` report: the parser's
-state register carries `(* fsm_encoding = "none" *)` (commit edcc63a, run
-R3). The partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), the die
+Release 1.1 is the commit tagged `release-1.1`, which records the
+verdicts of build C8. C8 is `make -j2 NUM_CORES=6 signoff` in a fresh
+clone of 4741200 with an empty build folder. It ran in one piece in 4 h
+25 min, and it is the first build from a clean checkout in which both
+levels sign off. Its record is
+`runs/c8_release_build.rst`. The commits after 4741200 add records, the
+README, the pending list and the strict antenna check of run A1; the
+design, flow, constraints and configurations are those of 4741200.
+
+The RTL is the frozen one of 70232d2 with five changes. Each change took
+its reason from a sign-off report, and the bench, coverage and mutants
+were run again after it:
+
+* edcc63a: the parser's state register keeps its encoding (`rtl` check,
+  run R3).
+* f58af39: the partition scan chains start on scan heads at the west
+  pins, and each formatter registers its own `clear_done` (top setup
+  misses of C2, runs T5 and C3).
+* 970122d and a90ea9e: the crossbar registers its slot-table requests, one
+  decoded copy for each output (setup misses of C3 and T8).
+* 1a8ebf3: each bank arbiter picks a one-hot winner and sends the address
+  through an AND-OR (setup miss of T9 at `u_bank3`'s read address).
+
+The partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), and the die is
 4,929.12 x 2,373.84 um (11.70 mm2, 2.08:1).
 
-What is signed off:
+What is signed off in C8:
 
-* `audio_part`: **SIGNOFF PASS**, every check, DRC and LVS included (29
-  checks; `lock` not applicable in the clone, which has no copy of the lock
-  to compare; the limits files are the locked ones). Setup +0.046 ns and hold
-  +0.044 ns in both modes at every corner, the `rtl` check on the routed
-  netlist, gate-level runs, mutants, IR drop 0.048%, power 30.1 mW.
+* `audio_part`: **SIGNOFF PASS**, 29 checks, DRC and LVS included (`lock`
+  does not apply in the clone, which has no copy of the lock to compare
+  against; the limits files are the locked ones). Setup +0.065 ns and hold
+  +0.027 ns in both modes at every corner. The `rtl` check passed on the
+  routed netlist, and so did the gate-level runs and mutants. IR drop is
+  0.047% and power 30.1 mW. Every stage equals C3's and C6's.
+* `audio_shuffle`: **SIGNOFF PASS**, 30 checks, DRC with every deck
+  (the extra rules too, 4,422 s, the partition a black box checked by its
+  own run) and LVS included. Setup is +0.076 ns and hold +0.110 ns. Register
+  skew is 0.403 ns and port skew 0.154 ns at the slow corner, and clock slew
+  47.8 ps at the typical corner. IR drop is 0.078% and power 156.4 mW. Its
+  databases equal C6's byte for byte.
 * The late ECO's partition (`signoff/audio_part_eco.toml`): **SIGNOFF
-  PASS**, every check (30), with `frozen` on C2's final database (no start
-  cell moved), `equiv` against the resynthesized patched RTL, the patched
-  bench with its directed case, gate-level runs, mutants, DRC and LVS; 3
-  cells added and 6 nets routed again against goals of at most 3 and 10.
+  PASS**, 30 checks. `frozen` ran on C8's final database with no start
+  cell moved, and `equiv` against the resynthesized patched RTL. The
+  patched bench with its directed case passed, as did the gate-level runs,
+  mutants, DRC and LVS. The ECO added 3 cells and routed 6 nets
+  again, against goals of at most 3 and 10.
+* The own checks that C8 ran all pass: scan shift and four-state reset
+  runs of both levels, utilization and clock figures, flat timing of both
+  levels with the frozen and with the ECO partition (setup +0.076 ns, hold
+  +0.027 ns), and the ECO top's identity with the frozen top. Every check
+  failed on its broken input, as it should.
 
 What is open (each in `signoff/pending` with its figure, cause and the
 attempts made):
 
-* `audio_shuffle`: **SIGNOFF OPEN**, 29 checks pass and only `slack` is
-  open. DRC passes with every deck, the extra rules included (5,494 s; the
-  partition a black box, since its own run passed DRC and LVS on the same
-  GDS), and so do LVS, `levels`, `record`, IR drop (0.093%), clocks (port
-  skew 0.372 ns, clock slew 49 ps) and power (154.2 mW). Setup misses at
-  the slow corner in mode `func` on 3 of 10,803 endpoints: by 0.340 ns on
-  the scan input `test_scan_in[18]` into the easternmost partition, whose
-  repeater line crosses the crowded strip north of the banks, and by 0.075
-  and 0.001 ns on two formatter registers fed by the reset's `clear_done`
-  broadcast, which crosses the die through 3.5 ns of repeaters. Hold
-  passes (+0.105 ns).
 * The late ECO's top (`signoff/audio_shuffle_eco.toml`): **SIGNOFF OPEN**,
-  29 checks pass (DRC with the kit's main rules, LVS, `levels` on the
-  passing ECO partition, goals of no cell added and no net rerouted at the
-  top); `slack` is open as at the top, and `frozen` on its outline item,
-  a `tool:` row: the sign-off refuses the ECO top's database as start since
-  it is a byte copy of the frozen top's, and reads a DEF start's core from
-  its rows. `make eco-top-same` stands in for that item.
-* The own checks: flat timing fails (below); scan shift, four-state reset
-  runs, utilization and clocks, and the ECO top check pass, and every check
-  fails on its broken input as it should.
-* Flat timing of both levels with extracted parasitics (project check): hold
-  passes in both modes at both corners (+0.023 ns), setup fails by 0.626 ns
-  on the same scan-input path, with the frozen and with the ECO partition
-  alike.
+  30 checks pass (DRC with the kit's main rules, LVS, `levels` on the
+  passing ECO partition, and the goals of no cell added and no net rerouted
+  at the top). `frozen` is open on its outline item, a `tool:` row: the
+  sign-off refuses the ECO top's database as start, since it is a byte
+  copy of the frozen top's, and it reads a DEF start's core from its rows.
+  The row was tried again with signoff 1.6d on C6's data before C8, with
+  the same message. `make eco-top-same` stands in for that item, and it
+  passed in C8. Since this run is not SIGNOFF PASS, `make signoff` exits
+  non-zero.
+* Strict antenna ratios (own check, added after C8 at 961f874, run A1):
+  two input gates of `u_bank1`'s memory stand at 251.2 and 228.7 against
+  the check's 220 (the kit's limit is 200). Seven more gates lie between 200
+  and 220, and none inside the partitions. The router, the kit's deck and
+  the sign-off's `antenna` check all pass this layout: the kit's deck
+  counts a diode that only a higher metal joins, and the router, working
+  from the memory LEF's gate areas, reads about 10% lower. C8 did not run
+  this check. It was run by hand on C8's top GDS
+  with the same result (1,678 s). The fix is not in this release.
 * Aims of the design plan that are not met: partition register skew
-  0.426 ns against 0.30 ns (project script), top register skew 0.562 ns
-  against 0.5 ns (sign-off), and the partition's size (39,757 logic cells
-  against 17,000 planned).
+  0.422 ns against 0.30 ns (project script; sign-off 0.439 ns), the
+  partition's size (39,757 logic cells against 17,000 planned), and its
+  utilization (59.8% against 53% at the start).
 
 A late change is carried as an ECO on the frozen partition: a packet that
 fails its checksum or BCH check writes no history, so the channel's filter
-repeats from the samples it has. The RTL, specification, model, bench and a
-directed case `failed_hold` are patches in `eco/` that `make eco-src`
-applies to a copy of the sources. On C2's partition `make eco-late-part`
-adds three cells without moving any cell of the start and routes six nets
-again; setup stays at +0.046 ns and hold at +0.044 ns (runs E1 and C2).
+repeats from the samples it has. The RTL, specification, model, bench and
+a directed case `failed_hold` are patches in `eco/` that `make eco-src`
+applies to a copy of the sources. On C8's partition `make eco-late-part`
+adds three cells without moving any cell of the start and routes only its
+own 6 nets again (runs E2 and C8).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.065 ns; top sign-off: WNS +0.076 ns (`u_house/line_index[0]` to `u_house/pending[4]`); flat +0.076 ns | C8 |
+| hold at the fast corner | no violation | `audio_part` sign-off +0.027 ns; top sign-off +0.110 ns; flat +0.027 ns | C8 |
+| SRAM clock advance | about 0.9 ns, slow corner | partition 1.011 ns slow as the mean of the three (project script) | C8 |
+| port budgets | partition 2.0 ns, scan inputs 7.2 ns, scan outputs 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.099 ns partition, 0.154 ns top (sign-off) | C8 |
+| throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2, C8 |
+| partition size | about 17,000 cells planned | 39,757 logic cells, 9,194 registers (`LANES` = 2) | C8 |
+| top's own logic | about 13,000 cells planned | 26,292 logic cells | C8 |
+| partition utilization | 53% starting | 59.8% routed (project script); 64.1% by the sign-off's measure | C8 |
+| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | C8 |
+| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | C8 |
+| channels between partitions | at most 40 um | 30.24 um | C8 |
+| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | C8 |
+| static IR drop | 1% partition, 2% top | `audio_part` 0.047% (0.57 mV); top 0.078% (0.94 mV) with bumps on TopMetal2 as sources | C8 |
+| power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.1 mW of it in the clock; top 156.4 mW (22.2 mW of it in the top's own clock) with the partitions counted | C8 |
+| clock skew | reported | partition registers 0.439 ns slow, top registers 0.403 ns slow (sign-off) | C8 |
+| bench runtime | 40 s for all runs | 28.6 s for the bench's nine runs under the sign-off tool at the partition, 23.3 s at the top | C8 |
+| coverage | 90% of lines and branches | partition 98.3% of lines and 97.3% of branches, top 98.3% and 96.6% (sign-off) | C8 |
+
+Run names refer to `runs/index.rst`, which names the commit of each run.
+
+### Release 1.0 (build C2)
+
+Release 1.0 is commit a91d9b6 (tag `release-1.0`), which records build C2:
+`make -j2 NUM_CORES=6 signoff` from a clean checkout, started at c469d93
+and restarted at 2245f6e, so it did not run in one piece
+(`runs/c2_clean_build.rst`). `audio_part` and the ECO partition signed off
+**SIGNOFF PASS**. The top was **SIGNOFF OPEN** on `slack`: it missed setup
+by 0.340 ns on the scan input `test_scan_in[18]` and by 0.075 and 0.001 ns
+on two formatter registers fed by `clear_done`. The ECO top was OPEN on the
+same `slack` and on the `tool:` row of `frozen`. Flat timing failed at
+-0.626 ns on the same scan-input path. The changes below closed these
+misses.
 
 ### After release 1.0
 
@@ -140,10 +194,9 @@ flat timing alone, at -0.212 ns on a top path that the sign-off times at
 the flow and the sign-off read the platform's; with the platform's it
 passes on C6's databases (16e8b4c). The ECO levels of C6 pass every check
 but those that read the same stale rows and figures, and `levels`, which
-follows them; the run took 4 h 19 min in one piece. No build from a clean checkout has yet
-passed both levels at one commit. The next one, at a commit after
-37c85dc, is the release candidate. C6's record is
-`runs/c6_clean_build.rst`.
+follows them; the run took 4 h 19 min in one piece. C6's record is
+`runs/c6_clean_build.rst`. Build C8, at 4741200, is the next build from a
+clean checkout. It passed both levels and is release 1.1 (above).
 
 Build C3 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
 e634d43. It ran in one piece in 4 h 56 min. Its partition signs off
@@ -156,30 +209,7 @@ check but its own goal of at most 10 nets routed again (13), so the ECO
 top fails `levels` as well as `record`. The own checks fail on flat timing
 alone (-0.223 ns). C3 carries neither the top tree of c0f590c nor the
 crossbar change, so the next build from a clean checkout is the one that
-can close both levels. Its record then replaces C2's figures in the table
-below. C3's record is `runs/c3_clean_build.rst`.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.046 ns; top sign-off: WNS -0.340 ns, 3 endpoints (a scan input, and two formatter registers from the reset's clear_done); flat -0.626 ns on the scan input path | C2 |
-| hold at the fast corner | no violation | `audio_part` sign-off +0.044 ns; top sign-off +0.105 ns; flat +0.023 ns | C2 |
-| SRAM clock advance | about 0.9 ns, slow corner | partition 0.957 ns slow as the mean of the three; banks 1.041 ns slow (routed, project script) | C2 |
-| port budgets | partition 2.0 ns, scan inputs 7.2 ns, scan outputs 6.7 ns; top per the specification's limits | in the SDC at the tree's mean arrival; port skew 0.161 ns partition, 0.372 ns top (sign-off) | C2 |
-| throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` | B2, C2 |
-| partition size | about 17,000 cells planned | 39,757 logic cells, 9,194 registers (`LANES` = 2) | C2 |
-| top's own logic | about 13,000 cells planned | 23,701 cells | S1 |
-| partition utilization | 53% starting | 59.8% routed (project script); 64.1% by the sign-off's measure | C2 |
-| partition outline | derived at RTL freeze | 1,199.52 x 1,958.04 um | C2 |
-| die outline and aspect | about 2:1, long side north | 4,929.12 x 2,373.84 um, 2.08:1 | C2 |
-| channels between partitions | at most 40 um | 30.24 um | C2 |
-| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels | C2 |
-| static IR drop | 1% partition, 2% top | `audio_part` 0.048% (0.57 mV); top 0.093% (1.11 mV) with bumps on TopMetal2 as sources | C2 |
-| power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.0 mW of it in the clock; top 154.2 mW (20.6 mW of it in the top's own clock) with the partitions counted | C2 |
-| clock skew | reported | partition registers 0.421 ns slow, top registers 0.562 ns slow (sign-off) | C2 |
-| bench runtime | 40 s for all runs | 25.6 s for the partition's bench under the sign-off tool | C2 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches (sign-off) | C2 |
-
-Run names refer to `runs/index.rst`, which names the commit of each run.
+can close both levels. C3's record is `runs/c3_clean_build.rst`.
 
 ## Layout of the repository
 
@@ -227,16 +257,16 @@ checkout and runs the sign-off command on the four configurations in series
 flow, so that no two DRC runs share the machine; then the own checks and
 each of them on a broken input. Each run's verdict and wall time go to
 `build/signoff/NAME.status`, and the make fails unless all four say SIGNOFF
-PASS and the own checks pass. Stage times of the release run C2 (six
-threads a stage, `runs/c2_clean_build.rst`): each level takes about an hour
-from synthesis to detailed routing, the two side by side; the partition's
-ECO stage 55 min; the top's ECO stage 54 min after the partition's views,
-beside the partition's sign-off (50 min); the top's sign-off 1 h 32 min
-(its first extra DRC deck runs on one thread for 1 h 23 min), beside the
-own checks (57 min); then the ECO partition's and the ECO top's sign-off
-(51 and 22 minutes; the late ECO's own stages take 10 minutes beside the top's sign-off). Added on the critical path this is about 5 h 40 min, near the six
-hours aimed at; C2 itself was stopped twice (a session end and the top's
-extra ECO round, see its record) and did not run in one piece.
+PASS and the own checks pass. Stage times of the release build C8 (six
+threads a stage, `runs/c8_release_build.rst`): the partition reaches its
+clock tree in 11 min, and from then on the two levels run side by side.
+The partition is routed and repaired to its views at 1 h 22 min, and its
+sign-off (42 min) runs beside the top's ECO stages. The top's sign-off
+starts at 2 h 11 min and takes 1 h 14 min (DRC 4,422 s), beside the late
+ECO's stages and the own checks (50 min). Then come the ECO partition's
+and the ECO top's sign-off (40 and 20 min). The run took 4 h 25 min in one
+piece. The strict antenna check, added to the own checks after C8, adds
+about 28 min a GDS to that step, which runs beside the sign-off runs.
 Since every stage records a hash of its inputs and is redone only when
 their content changes, a stopped run picks up where it stopped. `build/`
 holds every result.
