@@ -9,23 +9,23 @@ chip integrator places the top as a block. The partitions are already placed
 inside it, and their own views matter only for flat timing, for an ECO of the
 partition and for checking the figures below.
 
-Release 1.1 comes from build C8, a build of both levels and the late ECO
-from a clean checkout (``make signoff``) in one piece. Build C10, from a
-clean checkout of 65b0444, is the candidate for release 1.2: it keeps C8's
-partition byte for byte and replaces the top's layout with one that
-carries antenna diodes at the bank memories' inputs and at gates near the
-cumulative antenna limit (runs A2 and A3). In C10 ``audio_part`` and
+Release 1.2 comes from build C11, a build of both levels and the late
+ECO from a clean checkout of 80538e3 (``make signoff``) in one piece, with
+every own check passing. Its partition equals release 1.1's (build C8)
+byte for byte; its top carries antenna diodes at the bank memories'
+inputs and at gates near the cumulative antenna limit (runs A2 and A3),
+first built in C10, whose layout C11 reproduced byte for byte (the GDS
+files differ only in their date stamps). In C11 ``audio_part`` and
 ``audio_shuffle`` are signed off (SIGNOFF PASS), and so is the late ECO's
 partition; the ECO top is open on one ``tool:`` row of the sign-off's
-``frozen`` check. C10 is not yet a release, since its own strict antenna
-checks failed on a defect of the check script (mended at 3922e6b; rerun on
-C10's files, they pass). Every figure here names the run that made it.
-Runs P3 (partition) and T3 (top) produced the routed databases, GDS and
-hand-off views first described in their run records. Runs P6 and T4 (and
-E1 for the late change) produced the next ones, C2 those of release 1.0,
-C8 those of release 1.1, and C10 the current ones, which the last section
-lists with what has not been run. Figures further down that name P3, T3,
-P6, T4 or C2 have not been read again on C10.
+``frozen`` check. Every figure here names the run that made it; a figure
+that names C10 was read on C10's files, which equal C11's. Runs P3
+(partition) and T3 (top) produced the routed databases, GDS and hand-off
+views first described in their run records. Runs P6 and T4 (and E1 for
+the late change) produced the next ones, C2 those of release 1.0, C8
+those of release 1.1, and C11 those of release 1.2, which the last
+section lists with what has not been run. Figures further down that name
+P3, T3, P6, T4 or C2 have not been read again on C10 or C11.
 
 Outlines and placement
 ----------------------
@@ -559,7 +559,7 @@ scan paths through a partition. Run T3's worst setup path at the top is one of
 them (``test_scan_in[13]`` into ``u_part2``).
 
 ``make handoff`` builds both levels to their views and GDS and copies them into
-``build/handoff/LEVEL``. The set there now was written by build C10.
+``build/handoff/LEVEL``. The set there now was written by build C11 (equal to C10's but for the GDS files' date stamps).
 
 ======================================= ======================================================================
 file                                    contents
@@ -589,47 +589,47 @@ What has been run
      - ``audio_part``
      - ``audio_shuffle``
    * - routed database, GDS, views
-     - build C10, equal byte for byte to C8's, C6's and C3's
-     - build C10 on C10's partition views (the top's layout new since C8)
+     - build C11, equal byte for byte to C10's, C8's, C6's and C3's
+     - build C11 on its partition views, equal byte for byte to C10's (the top's layout new since C8)
    * - full sign-off run
-     - C10, every check, DRC included, ``lock`` judged: SIGNOFF PASS, 30 checks (2,595 s)
-     - C10, every check, DRC with the extra rules included, ``lock`` judged: SIGNOFF PASS, 31 checks (4,572 s)
+     - C11, every check, DRC included, ``lock`` judged: SIGNOFF PASS, 30 checks (2,407 s; C10 the same, 2,595 s)
+     - C11, every check, DRC with the extra rules included, ``lock`` judged: SIGNOFF PASS, 31 checks (4,625 s; C10 the same, 4,572 s)
    * - setup, slow corner, sign-off
-     - +0.065 ns (C8, C10)
-     - +0.023 ns, ``u_house/line_index[0]`` to ``u_house/pending[4]``, against the partition's views (C10; C8 +0.076 ns on the same path)
+     - +0.065 ns (C8, C10, C11)
+     - +0.023 ns, ``u_house/line_index[0]`` to ``u_house/pending[4]``, against the partition's views (C10, C11; C8 +0.076 ns on the same path)
    * - hold, sign-off
-     - +0.027 ns, fast corner (C8, C10)
-     - +0.110 ns, fast corner (C10)
+     - +0.027 ns, fast corner (C8, C10, C11)
+     - +0.110 ns, fast corner (C10, C11)
    * - register skew and port register skew, slow corner
      - 0.439 ns and 0.099 ns, port limit 0.5 ns (C8)
-     - 0.401 ns and 0.179 ns, port limit 0.5 ns (C10)
+     - 0.401 ns and 0.179 ns, port limit 0.5 ns (C10, C11)
    * - static IR drop
      - 0.047% (C8)
-     - 0.079% with the bumps as sources, the partitions at 30.13 mW each (C10)
+     - 0.079% with the bumps as sources, the partitions at 30.13 mW each (C10, C11)
    * - DRC
-     - no violation (C10; the kit's SRAM a black box; density not checked)
-     - no violation, every deck (C10; the partition a black box checked by its own run; density not checked)
+     - no violation (C10, C11; the kit's SRAM a black box; density not checked)
+     - no violation, every deck (C10, C11; the partition a black box checked by its own run; density not checked)
    * - strict antenna ratios (own check; a diode counts on a layer only where the wiring up to it joins the net)
-     - no gate over 200 on the partition's own GDS (C8, and C10's equal file); highest gate 199.9 (read with the limit lowered to 100, C10)
-     - no gate over 200 on the top's GDS, partitions included (C10, rerun with the script of 3922e6b); C8: 18 gate shapes over 200, worst 251.2 (runs A1, A2)
+     - no gate over 200 on the partition's own GDS and on the ECO partition's (C11, in the build's own run); highest gate 199.9 (read with the limit lowered to 100, C10)
+     - no gate over 200 on the top's GDS and on the ECO top's, partitions included (C11, in the build's own run); C8: 18 gate shapes over 200, worst 251.2 (runs A1, A2)
    * - LVS
-     - passed (C10)
-     - passed (C10), the partition a black box checked by its own run
+     - passed (C10, C11)
+     - passed (C10, C11), the partition a black box checked by its own run
    * - gate-level bench runs
-     - 18 of 18, synthesis and final netlists (C10)
-     - 18 of 18, synthesis and final netlists (C10)
+     - 18 of 18, synthesis and final netlists (C10, C11)
+     - 18 of 18, synthesis and final netlists (C10, C11)
    * - scan shift
-     - passed, 9,194 flip-flops in 4 chains (C10)
-     - passed, 42,040 flip-flops in 20 chains (C10)
+     - passed, 9,194 flip-flops in 4 chains (C10, C11)
+     - passed, 42,040 flip-flops in 20 chains (C10, C11)
    * - four-state reset run
-     - passed (C10)
-     - passed (C10)
+     - passed (C10, C11)
+     - passed (C10, C11)
    * - flat timing of both levels
      - -
-     - passed (C10): setup +0.023 ns (func slow), hold +0.027 ns (shift fast); the same with the ECO partition
+     - passed (C11, as in C10): setup +0.023 ns (func slow), hold +0.027 ns (shift fast); the same with the ECO partition
    * - late change (ECO)
-     - on C10's partition, equal to C8's: 3 cells added, 6 nets routed again; SIGNOFF PASS, every check (setup +0.064 ns, hold +0.027 ns)
-     - the top's GDS and timing views with the ECO partition built; SIGNOFF OPEN on ``frozen``'s outline item alone, a ``tool:`` row, 31 checks passed (C10)
+     - on C11's partition, equal to C10's and C8's: 3 cells added, 6 nets routed again; SIGNOFF PASS, every check (setup +0.064 ns, hold +0.027 ns; C10, C11)
+     - the top's GDS and timing views with the ECO partition built; SIGNOFF OPEN on ``frozen``'s outline item alone, a ``tool:`` row, 31 checks passed (C10, C11)
 
 Antenna protection at the top: 200 diodes stand beside the bank
 memories' inputs and 705 diodes in all come from ``edge_diodes.tcl``
@@ -638,12 +638,12 @@ memories' inputs and 705 diodes in all come from ``edge_diodes.tcl``
 cumulative limit (``car_diodes.tcl``). The partition has no cumulative
 step: its highest gate reads 199.9 in the strict deck against the limit of
 200. A partition built again should run ``car_diodes.tcl`` as the top
-does; C10's partition is C8's and was not built again.
+does; C10's and C11's partition is C8's and was not built again.
 
 Every open item stands in ``signoff/pending`` with its figure, cause and
 attempts. The top's sign-off timing rests on the partition's timing views;
-the flat timing of both levels agrees with it on C10 (+0.023 ns on the
-same path). Flat timing, the flow and the sign-off all read the platform's
+the flat timing of both levels agrees with it on C10 and C11 (+0.023 ns
+on the same path). Flat timing, the flow and the sign-off all read the platform's
 standard-cell Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4)
 reads cells 1% to 8% slower, and with it the flat run of C6 read -0.212 ns
 on this path. Building or timing with the newer revision is not covered by

@@ -110,6 +110,12 @@ C10   65b0444    audio_shuffle  sign-off, full: PASS  +0.023    0.000     +0.110
 C10   65b0444    audio_part     ECO sign-off: PASS    +0.064    0.000     +0.027     -        0     2.349
 C10   65b0444    both           flat timing: PASS     +0.023    -         +0.027     -        -     11.701
 C10   65b0444    audio_shuffle  strict antenna: PASS  -         -         -          -        -     11.701
+C11   80538e3    audio_part     sign-off, full: PASS  +0.065    0.000     +0.027     -        0     2.349
+C11   80538e3    audio_shuffle  sign-off, full: PASS  +0.023    0.000     +0.110     0        0     11.701
+C11   80538e3    audio_part     ECO sign-off: PASS    +0.064    0.000     +0.027     -        0     2.349
+C11   80538e3    audio_shuffle  ECO sign-off: OPEN    +0.023    0.000     +0.110     -        0     11.701
+C11   80538e3    both           flat timing: PASS     +0.023    -         +0.027     -        -     11.701
+C11   80538e3    both           strict antenna: PASS  -         -         -          -        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -201,3 +207,9 @@ Records:
   failed in the run on the script's relative report path, and passed on
   its files with the script mended at 3922e6b; antenna figures of C8 and
   C10 read with a lowered limit; stage times.
+* :doc:`c11_release_build`: ``make signoff`` from a clean checkout of
+  80538e3 with the lock beside it, release 1.2: SIGNOFF PASS at the
+  partition, the top and the ECO partition, the ECO top OPEN on its
+  ``tool:`` row, every own check passed (the strict antenna checks at 200
+  on all four GDS and their broken-input run among them); its layout equal
+  to C10's; the nine gates of A1 before and after; stage times.

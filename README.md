@@ -10,7 +10,8 @@ two-port sample banks.
 
 ![audio_shuffle, standard cells by unit, build C10](runs/img/audio_shuffle_c10_units.png)
 
-*The top of the release build C10, each standard cell coloured by the unit
+*The top of build C10, whose layout the release build C11 reproduced byte
+for byte, each standard cell coloured by the unit
 it belongs to, the partitions' own cells drawn in each of the four copies
 (`make pictures`: `flow/scripts/unit_cells.tcl` and `unit_png.py`; the
 power grid and the wiring are not drawn, memories and partitions are
@@ -27,24 +28,25 @@ edges.*
 
 ![audio_part, standard cells by unit, build C10](runs/img/audio_part_c10_units.png)
 
-*One partition of build C10, drawn the same way. The legend's counts are
+*One partition of build C10 (equal to C8's and C11's), drawn the same way. The legend's counts are
 cells in the picture.*
 
 ## Status
 
-Release 1.1 (tag `release-1.1`, build C8) is the current release: both
-levels signed off from a clean checkout in one piece. Build C10 is the
-candidate for release 1.2 and is not yet a release; see below.
+Release 1.2 (tag `release-1.2`, build C11 of commit 80538e3) is the
+current release: one `make signoff` from a clean checkout, in one piece,
+in which both levels and the late ECO's partition sign off and every own
+check passes. Releases 1.1 and 1.0 are kept below as history.
 
-### Build C10, the candidate for release 1.2
+### Release 1.2 (build C11)
 
 Run A1 found that the top's GDS of C8 breaks the kit's antenna limit of
 200 at nine gates once a protection diode counts on a layer only where
 the wiring up to that layer joins the net (the own check
 `scripts/checks/antenna_strict.sh`): eight input gates of the bank
 memories, whose LEF gate areas the router reads about 10% under the
-deck's, and one crossbar gate. Three fixes, all at the top, are now in the
-flow (runs A2 and A3):
+deck's, and one crossbar gate. Three fixes, all at the top, are in the
+flow of release 1.2 (runs A2 and A3, 65b0444):
 
 * a diode beside each bank memory input with a driver other than a tie
   cell (`flow/scripts/edge_diodes.tcl`, 200 diodes);
@@ -56,10 +58,15 @@ flow (runs A2 and A3):
 * a Metal5 global-route adjustment of 0.10 at the top, which clears the
   two overflows that C6 and C8 left to the detailed router.
 
-C10 is `make -j2 NUM_CORES=6 signoff` in a fresh clone of 65b0444 with the
-lock beside it, started at 15:12:40 (`runs/c10_release_build.rst`). The
-partition, RTL, constraints and late ECO are release 1.1's, and every
-database of the partition equals C8's byte for byte.
+Build C10 of 65b0444 signed off both levels with this flow, but its own
+strict antenna checks failed on a defect of the check script (it gave
+KLayout a relative report path; mended at 3922e6b). Build C11 is
+`make -j2 NUM_CORES=6 signoff` in a fresh clone of 80538e3 with the lock
+beside it, from 20:15:55 to 00:41:49 (4 h 25 min 54 s), in one piece
+(`runs/c11_release_build.rst`). Its layout equals C10's byte for byte
+(its GDS files differ only in their date stamps), and its partition
+equals C8's. The partition, RTL, constraints and late ECO are release
+1.1's.
 
 * `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
   included; every figure equals C8's.
@@ -71,20 +78,21 @@ database of the partition equals C8's byte for byte.
 * The late ECO's partition: **SIGNOFF PASS**, 31 checks; its database
   equals C8's ECO partition byte for byte (3 cells added, 6 nets routed
   again).
-* Strict antenna check on the top's GDS: no gate over 200 (C8: 18 gate
-  shapes, worst 251.2); the highest gate of the top's GDS reads 199.9 and
-  lies inside the partition.
+* The late ECO's top: **SIGNOFF OPEN** on its `tool:` row alone (below);
+  the other 31 checks passed.
+* Every own check passed in the run: scan shift, four-state reset, the
+  utilization and clock figures, flat timing with the frozen and with the
+  ECO partition (+0.023 / +0.027 ns), the ECO top unchanged, and the four
+  strict antenna checks at 200 (top, ECO top, partition, ECO partition:
+  no gate over 200), and each check's broken-input run failed as it must
+  (the strict check's at 462.8).
+* The nine gates of A1 read under 100 in the strict deck now (C8: 200.6
+  to 251.2; read on C10's top GDS with the limit lowered to 100, and
+  C11's equals it). The highest gate of the top's GDS reads 199.9 and lies
+  inside the partition.
 
-Why C10 is not release 1.2: its `make signoff` failed on the own checks.
-The four strict antenna checks (top, ECO top, partition, ECO partition)
-and their broken-input run failed with "no report written" after running
-their course, because the script gave KLayout a relative report path,
-which it resolves against the GDS's folder. The script is mended at
-3922e6b. With it, the same five checks on C10's files give the verdicts
-expected (no gate over 200 at any of the four; the broken input fails at 462.8). The other own checks passed in the run. A
-release needs one `make signoff` from a clean checkout in which every own
-check passes, so release 1.2 waits for one more clean build of 3922e6b or
-later, whose flow equals C10's.
+Because of the ECO top's `tool:` row, `make signoff` exits non-zero even
+though everything else passed.
 
 What is open (each in `signoff/pending` with its figure, cause and the
 attempts made):
@@ -93,12 +101,10 @@ attempts made):
   OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
   refuses the ECO top's database as start, since it is a byte copy of the
   frozen top's, and it reads a DEF start's core from its rows. It was
-  tried again in C10 with signoff 1.6d, with the same result; the other
-  31 checks of the ECO top passed, `lock` among them.
+  tried again in C10 and in C11 with signoff 1.6d, with the same result;
+  the other 31 checks of the ECO top passed, `lock` among them.
   `make eco-top-same` stands in for that item and passed. Because of this
   row `make signoff` exits non-zero even when everything else passes.
-* `top_antenna_strict`: kept until a clean build passes the strict checks
-  in its own run (C10 passed them only in the rerun above).
 * A weakness, not a failure: the partition's highest gate reads 199.9 in
   the strict deck against 200. The partition's flow has no cumulative
   antenna step; its layout is frozen, so it was not built again, but a
@@ -132,10 +138,15 @@ repeats from the samples it has. The RTL, specification, model, bench and
 a directed case `failed_hold` are patches in `eco/` that `make eco-src`
 applies to a copy of the sources. On the partition `make eco-late-part`
 adds three cells without moving any cell of the start and routes only its
-own 6 nets again (runs E2, C8 and C10).
+own 6 nets again (runs E2, C8, C10 and C11).
 
-The figures below are C10's; those of the partition alone are C8's, whose
-databases C10 reproduced byte for byte.
+The figures below were read on C10; those of the partition alone on C8,
+whose databases C10 reproduced byte for byte. The release build C11 gave
+them again: its layout equals C10's byte for byte, every numeric value
+of its four sign-off reports equals C10's but the run times and the
+bench's wall time, and every own check's line equals C10's but those of
+the strict antenna checks, which failed in C10 on the script's defect and
+passed in C11.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -155,14 +166,14 @@ databases C10 reproduced byte for byte.
 | static IR drop | 1% partition, 2% top | `audio_part` 0.047% (0.57 mV); top 0.079% (0.95 mV) with bumps on TopMetal2 as sources | C10 |
 | power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.1 mW of it in the clock; top 156.3 mW (22.1 mW of it in the top's own clock) with the partitions counted | C10 |
 | clock skew | reported | partition registers 0.439 ns slow, top registers 0.401 ns slow (sign-off) | C10 |
-| bench runtime | 40 s for all runs | 28.6 s for the bench's nine runs under the sign-off tool at the partition, 23.3 s at the top (C8); 23.6 s at the top (C10) | C8, C10 |
+| bench runtime | 40 s for all runs | the bench's nine runs under the sign-off tool: 25.8 s at the partition, 24.2 s at the top, 30.9 s at the ECO partition and 37.7 s at the ECO top, each beside other stages of the build (C11); 28.6 s and 23.3 s (C8) | C8, C11 |
 | coverage | 90% of lines and branches | partition 98.3% of lines and 97.3% of branches, top 98.3% and 96.6% (sign-off) | C8 |
 
 Run names refer to `runs/index.rst`, which names the commit of each run.
 
 ### Release 1.1 (build C8)
 
-Release 1.1 is the commit tagged `release-1.1`, which records build C8:
+Release 1.1 is commit 387d89f (tag `release-1.1`), which records build C8:
 `make -j2 NUM_CORES=6 signoff` in a fresh clone of 4741200, in one piece
 in 4 h 25 min (`runs/c8_release_build.rst`). `audio_part` (29 checks;
 `lock` not applicable, since the clone had no lock beside it),
@@ -171,7 +182,7 @@ in 4 h 25 min (`runs/c8_release_build.rst`). `audio_part` (29 checks;
 **SIGNOFF PASS**; the ECO top was OPEN on its `tool:` row alone; every own
 check in C8's list passed. The strict antenna check, added after C8 (run
 A1), fails on C8's top GDS at the kit's limit of 200: 18 gate shapes on
-nine gates, worst 251.2. C8's layout of the top is what C10 replaces.
+nine gates, worst 251.2. C8's layout of the top is what release 1.2 replaces.
 
 ### Release 1.0 (build C2)
 
@@ -297,17 +308,17 @@ checkout and runs the sign-off command on the four configurations in series
 flow, so that no two DRC runs share the machine; then the own checks and
 each of them on a broken input. Each run's verdict and wall time go to
 `build/signoff/NAME.status`, and the make fails unless all four say SIGNOFF
-PASS and the own checks pass. Stage times of build C10 (six threads a
-stage, `runs/c10_release_build.rst`): the partition reaches its clock tree
-in 14 min, and from then on the two levels run side by side. The
-partition's sign-off starts at 1 h 27 min and takes 43 min, beside the
-top's ECO stages. The top's detailed route takes an hour (three antenna
-rounds and two rounds of diodes by cumulative ratio). The top's sign-off
-starts at 2 h 10 min and takes 1 h 16 min, beside the late ECO's stages
-and the own checks; then come the ECO partition's and the ECO top's
-sign-off (39 and 19 min). The own checks take 2 h 9 min, 85 min of it the
-four strict antenna checks, and end last: the run took 4 h 25 min in one
-piece.
+PASS and the own checks pass. Stage times of the release build C11 (six
+threads a stage, `runs/c11_release_build.rst`): the partition has its
+clock tree at 11 min, and from then on the two levels run side by side.
+The partition's sign-off starts at 1 h 19 min and takes 40 min, beside
+the top's ECO stages. The top's detailed route takes 57 min (three
+antenna rounds and two rounds of diodes by cumulative ratio). The top's
+sign-off starts at 1 h 59 min and takes 1 h 17 min, beside the late ECO's
+stages and the own checks; then come the ECO partition's and the ECO
+top's sign-off (48 and 21 min). The own checks take 2 h 20 min, 88 min of
+it the four strict antenna checks, beside the sign-off runs; the ECO top's
+sign-off ends last: the run took 4 h 25 min 54 s in one piece.
 `build/` holds every result.
 
 ### Resuming a stopped `make signoff`
