@@ -33,8 +33,8 @@ cells in the picture.*
 
 ## Status
 
-Release 1.2 (tag `release-1.2`, build C11 of commit 80538e3) is the
-current release: one `make signoff` from a clean checkout, in one piece,
+Release 1.2 (commit 5dea178, tag `release-1.2`, recording build C11 of
+commit 80538e3) is the current release: one `make signoff` from a clean checkout, in one piece,
 in which both levels and the late ECO's partition sign off and every own
 check passes. Releases 1.1 and 1.0 are kept below as history.
 
@@ -300,7 +300,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit 1587ab3 with an empty HOME, in 917 s on four threads with the machine otherwise idle. It passed again at commit 1656c94 (with the scan heads, local `clear_done` and the crossbar's registered table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 1,358 s at lowered priority beside other runs. It passed at commit 691c555 (with the one-hot bank arbiter and the per-output table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 889 s at lowered priority beside a clean build. It passed at commit b368a25 (with the antenna fixes and the new own checks), in a fresh clone with an empty HOME, 8 of 8 steps in 928 s with the machine otherwise idle.
+`make ci` passed all eight steps in a fresh clone at commit 1587ab3 with an empty HOME, in 917 s on four threads with the machine otherwise idle. It passed again at commit 1656c94 (with the scan heads, local `clear_done` and the crossbar's registered table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 1,358 s at lowered priority beside other runs. It passed at commit 691c555 (with the one-hot bank arbiter and the per-output table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 889 s at lowered priority beside a clean build. It passed at commit b368a25 (with the antenna fixes and the new own checks), in a fresh clone with an empty HOME, 8 of 8 steps in 928 s with the machine otherwise idle. It passed at commit 5dea178 (release 1.2), in a fresh clone with an empty HOME, 8 of 8 steps in 1,024 s with the machine otherwise idle.
 
 `make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
 checkout and runs the sign-off command on the four configurations in series
