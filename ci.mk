@@ -17,7 +17,7 @@ bench-part:
 	$(SIGNOFF) run signoff/audio_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_part
 
 bench-top:
-	$(SIGNOFF) run signoff/audio_shuffle.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/audio_shuffle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 flow-part: $(PART)/4_place.odb
 
