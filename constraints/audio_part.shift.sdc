@@ -20,13 +20,13 @@ set_load 0.020 [all_outputs]
 # Port budgets
 #
 # The scan ports set the figure. The top's shift budget at its west pins is
-# 10 ns, the route to the farthest partition about 1.9 ns and the skew between
-# the levels 0.5 ns, so every port gets 12.5 ns. The registered stream ports
-# need far less.
+# 10 ns, the routed repeaters to the farthest partition took 2.65 ns (run T4)
+# and the skew between the levels is 0.5 ns, so every port gets 13.2 ns. The
+# registered stream ports need far less.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max 12.5 [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$outside -max 13.2 [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -min 0.0 [delete_from_list [all_inputs] [get_ports clk]]
-set_output_delay {*}$outside -max 12.5 [all_outputs]
+set_output_delay {*}$outside -max 13.2 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -26,7 +26,38 @@ max = 3
 figure = "nets_rerouted"
 max = 10
 
-# Port budgets of the partition, derived in the func SDC and the plan
+# Port budgets of the partition, derived in the func SDC and the plan. The
+# first entry that matches a port binds, so the named entries come first.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "house_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 7.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -36,18 +67,10 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "test_scan_*"
-modes = ["func"]
-input_ns = [0.0, 7.2]
-output_ns = [0.0, 6.7]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 12.5]
-output_ns = [0.0, 12.5]
+input_ns = [0.0, 13.2]
+output_ns = [0.0, 13.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
