@@ -132,8 +132,10 @@ module rate_tracker (
         end
 
         COMPARE: begin
+          // A fresh lock fetches its head entry again and commits what is
+          // already due in the same step, so a due sample never waits a period
           if (!work_locked) begin
-            state <= WRITE;
+            state <= (current_available && current_ok) ? FETCH : WRITE;
           end else begin
             state <= CLAMP;
           end
