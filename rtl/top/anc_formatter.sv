@@ -136,7 +136,9 @@ module anc_formatter (
   assign record_slot = read_slot + 4'd4;
   assign due = primed && lag != 4'd0;
   assign released = !house_pending[record_slot];
-  assign overrun = sample_event && house_slot == read_slot;
+  // While a slipped sample is flushed its read slot is no longer read, and the
+  // slip target is the slot that must not be overwritten
+  assign overrun = sample_event && house_slot == (flush ? slip_slot : read_slot);
   assign fetch_idle = returns_left == 3'd0;
   assign start_sample = clear_done && !in_sample && due && released && fetch_idle && !overrun;
   assign packet_ready = record_ok && (flush || fetch_idle);
