@@ -134,14 +134,29 @@ control register, counter, handshake and pipeline valid bit, and sets the mute
 bit of every partition.
 
 When reset ends, both levels write zero marked invalid into every word of both
-history memories and every bank, which takes 512 cycles. Until clearing ends,
-``anc_rxN_ready`` and ``ctl_ready`` stay low and ``anc_txN_valid`` and
-``sts_valid`` stay low, so no port accepts or offers a transfer while the logic
-behind it is in reset or clearing. When ``rst_n`` is first high at the port in
-cycle ``c``, every ready output is low up to cycle ``c + 515`` and high from
-cycle ``c + 516`` (3 cycles of distribution, 512 of clearing, 1 to register
-ready). The output streams are idle until the first house pulse after that.
-Coefficients are kept across reset.
+history memories and every bank, which takes 512 cycles. The top clears its
+banks itself, and a partition makes no bank write during clearing. Until
+clearing ends, ``anc_rxN_ready`` and ``ctl_ready`` stay low and
+``anc_txN_valid`` and ``sts_valid`` stay low, so no port accepts or offers a
+transfer while the logic behind it is in reset or clearing. When ``rst_n`` is
+first high at the port in cycle ``c``, every ready output is low up to cycle
+``c + 515`` and high from cycle ``c + 516`` (3 cycles of distribution, 512 of
+clearing, 1 to register ready). Coefficients are kept across reset.
+
+The ready outputs stay high in the first four cycles after ``rst_n`` falls at
+the port, because the reset reaches the registers three cycles later. Words
+accepted in the first four cycles of a reset are lost, and a command that has
+started when the reset reaches the registers may or may not be carried out
+(for a coefficient write, ``u_coef`` may or may not be written).
+
+House strobes go on through a reset, and the design takes them as follows:
+
+* strobes up to cycle ``c + 2`` are lost;
+* from ``c + 3`` to ``c + 511``, ``house_sample`` steps the frame index and
+  ``house_slot`` (which the read slots follow), and ``house_line`` steps the
+  line index and restarts the clock-phase count, but neither gives a marker or
+  makes a sample due;
+* from ``c + 512`` on every strobe acts.
 
 Input streams
 ~~~~~~~~~~~~~
@@ -160,7 +175,7 @@ line start that has not been seen is computed from 0.
    checked. ``ok`` is 1 when both the checksum and the six ECC words match, all
    ten bits of each compared.
    Packets with another DID are skipped by their DC. An audio DID with another DC
-   is skipped and counted as an error.
+   is skipped and counted in register ``0x1030 + K``.
 3. The sample instant is the start of the line before the packet's line (two
    before when ``mpf`` is 1) plus the clock-phase word converted to cycles:
    ``(ck * R + 2**15) >> 16`` with ``R`` = 101,504 at 74.25 MHz and 101,605 at
@@ -179,7 +194,8 @@ Output N carries channels from the crossbar in its 16 slots. Slots 4j to 4j+3
 form group j+1 of the output. Its words are sent in this order within a line:
 
 1. the line marker ``3FF 000 000 274`` at each ``house_line`` pulse, sent before
-   any other word of that line (after the packet in progress, if any);
+   any other word of that line (after the packet in progress, if any), with its
+   first word offered 5 cycles after the pulse on an idle output;
 2. after the marker of a line that started with ``house_field``, the four audio
    control packets, groups 1 to 4;
 3. the audio data packets of each sample that is due, oldest sample first,
@@ -210,18 +226,27 @@ samples due), the slot is being overwritten. If the formatter is in the middle
 of a sample (its first packet has started), the packet being sent keeps its
 samples, and every later packet of that sample carries zero samples marked
 invalid and makes no bank reads. Then, or at once if no packet of the sample has
-started, it sets
-its read slot to ``house_slot - 4`` (the sample due at this pulse) and counts one
-slip.
+started, it sets its read slot to ``house_slot - 4`` (the sample due at this
+pulse) and counts one slip. While the rest of a slipped sample goes out, further
+slips are judged against the sample that the slip moved to. That sample slips
+again in the same way, counting one more slip, when a house pulse sets
+``house_slot`` to its slot.
 
 Reset sets ``house_slot`` and every read slot to 0, so the first sample is due
-at the fourth house pulse after reset, and the pulses before it give line
-markers only. No marker is sent before the first house pulse after reset. Line
-indices count from 0 at reset until the first ``house_field``, and the frame
-index counts from 0 at reset until the first ``house_block``. When several
+at the fourth house pulse from cycle ``c + 512`` (section Reset and clearing),
+and the outputs send line markers only until then. Every ``house_line`` pulse
+from cycle ``c + 512`` on gives a marker. The first house pulse after reset has
+frame index 1, and the first ``house_line`` pulse has line index 1. When several
 ``house_line`` pulses pass while an output is held, they give one marker. The
 control packets follow the marker of every line that starts with
 ``house_field``, so an interlaced format gets one set per frame.
+
+A formatter keeps up to two words in its output buffer. While its port holds
+the last two words of a packet or marker, the formatter has already begun the
+next item, and that item counts as the one in progress for the rules above. A
+``house_line`` pulse then gets its marker after that item, a line pulse during
+such a marker gets a marker of its own, and a sample whose last word is in the
+buffer has ended, so its read slot has advanced.
 
 The 24-byte channel status block is the same for every output. Bytes 0 to 22
 come from the top registers and byte 23 is their CRCC (CRC-8 with polynomial
@@ -254,8 +279,9 @@ is answered on the status stream by ``{2'b10, 4'b0000, target}`` and then the
 read data's high and low bytes as two words with bits 9 and 8 clear. A
 write has no answer. Commands are carried out in order. A command starts when
 every partition has acknowledged the command before it and the answer of any read
-before it is queued. While a complete command waits to start, or a read is carried
-out, the decoder accepts at most one more word. A command that follows the last
+before it is queued. While a complete command waits to start, the decoder accepts
+at most one more word, and while a read is carried out, until its answer is
+queued, at most two. A command that follows the last
 coefficient write of a load therefore applies after that write is in ``u_coef``. A read of a live counter
 returns its value in some cycle during the read, so the order against a
 concurrent update is free.
@@ -274,7 +300,8 @@ address              access reset    function
 ``0x130 - 0x137``    r      0        slip count of output N, 8 bits, saturating
 ==================== ====== ======== =================================================
 
-Other addresses read as 0 and ignore writes.
+The two barred indices must differ by more than one. Other addresses read as 0
+and ignore writes.
 
 Ports of ``audio_part``
 -----------------------
@@ -337,7 +364,7 @@ address              access reset   function
 ``0x1002``           rw     8       period gain shift ``k2`` (0 to 15)
 ``0x1010 - 0x1017``  r      0       group g: bit 15 locked, bits 7:0 dropped packets (saturating)
 ``0x1020 - 0x1027``  r      0       group g: period estimate, bits 23:8 (cycles times 16)
-``0x1030 - 0x1031``  r      0       input K: packets failing a check, 8 bits, saturating
+``0x1030 - 0x1031``  r      0       input K: audio packets failing a check or with a DC other than ``218``, 8 bits, saturating
 ``0x1040``           r      0       worst cycles from a house pulse to the last bank write of its period
 ==================== ====== ======= ===================================================
 
@@ -358,10 +385,12 @@ groups 0 to 7.
 
 An unlocked group with a pending entry takes the entry at the head. If it is
 ``ok``, the group locks with ``phi`` at the entry's instant, ``per`` at
-2,395.8333 (``9813333 / 4096``), ``prev = phi - per`` and the entry left in
-place. A failing head entry is discarded instead.
+2,395.8333 (``9813333 / 4096``) and ``prev = phi - per``, and goes on in the
+same step as a locked group. A failing head entry is discarded instead, and
+that step commits and discards nothing else.
 
-A locked group commits up to two samples while ``phi <= t``. Each commit takes
+A locked group commits up to two samples while ``phi <= t``, and so does a
+group in the step that locks it. No step commits more than two. Each commit takes
 the next pending entry, if there is one, with the error ``e = instant - phi``
 when the entry is ``ok`` and ``e = 0`` when it is not, then sets::
 
@@ -369,13 +398,10 @@ when the entry is ``ok`` and ``e = 0`` when it is not, then sets::
     phi  = phi + per + (e >>> k1)
     per  = clamp(per + (e >>> k2), 2300, 2500)
 
-with ``e`` clamped to plus or minus 2,048 cycles before the shifts. A lock does
-not commit in the step that makes it, and one step discards at most one failing
-head entry. A commit with no pending entry
-sets ``prev = phi``, advances ``phi`` by ``per`` with no write and adds one to
-the miss count, and
-eight such commits in a row unlock the group. A commit with an entry clears the
-miss count.
+with ``e`` clamped to plus or minus 2,048 cycles before the shifts. A commit
+with no pending entry sets ``prev = phi``, advances ``phi`` by ``per`` with no
+write and adds one to the miss count, and eight such commits in a row unlock the
+group. A commit with an entry clears the miss count.
 
 The fractional phase of the output is ``mu = floor(2^20 * ((t << 12) - prev)
 / per)``, taken as 0 when the numerator is negative and as ``2^20 - 1`` when it
@@ -411,7 +437,8 @@ c[k])`` for ``k`` = 0 to 63 in that order. The result is ``y = sat24((acc +
 
 The bank word of a channel is ``{6'b0, err, v, y}`` with ``v`` the ``v`` bit of
 its tap-0 history entry and ``err`` the inverse of that entry's ``ok``. When the
-mute bit is set at the house pulse, or the group is not locked, the word is
+mute bit is set at the house pulse, or the group is not locked after that
+pulse's tracker step, the word is
 ``{6'b0, 1'b0, 1'b1, 24'b0}``. The four words of a group are written to
 ``{house_slot, g, c}`` after its MACs.
 
@@ -431,13 +458,23 @@ All cycles here are counted at the ports.
 * Entries committed at a pulse are freed no later than 600 cycles after it. A
   packet that ends while its group holds five entries is dropped. With the output
   instant 9,000 cycles behind the pulse, five entries then hold every supported
-  format with a source within 0.1% of 48 kHz (see the plan).
+  format with a source within 0.1% of 48 kHz, from lock-up on if the packets
+  before the lock pass their checks (see the Design plan).
 * A write of the mute bit whose last control word is accepted at least 64 cycles
   before a house pulse applies from that pulse. One accepted after the pulse does
   not apply to it.
-* A write of a slot table entry, a channel status byte, the video rate bit or a
-  barred line index applies to output samples started after it. A sample in
-  progress may see either value.
+* A top register write takes effect within 16 cycles after its last control
+  word is accepted. The video rate bit in force at a sample's due pulse converts
+  its clock-phase word, and the barred indices in force at a ``house_line``
+  pulse decide whether that line is barred.
+* A formatter reads a sample's channel status bits and its first group's slot
+  table entries when it begins the sample. That is at the ``house_line`` pulse
+  of the line that carries the sample, or later if the output is busy, and
+  always before the sample's first word is offered. It reads those of groups 2
+  to 4 while the packet before them goes out. So an entry or byte written 16
+  cycles or more before that ``house_line`` pulse applies to the sample, and one
+  written after the sample's first word is offered applies only to groups not
+  yet read. In between, either value may apply.
 
 Requests that meet
 ------------------
