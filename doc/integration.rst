@@ -349,13 +349,13 @@ T3).
 Port budgets
 ------------
 
-Every port is captured or launched by a register next to its pin, with one
-exception. The top's scan ports that serve the partitions run straight to the
-partition pins, where the chains start and end. Input and output delays count from the mean clock
-arrival at the level's registers, the SDC taking as reference the register
-clock pin nearest the mean, so one constraint set serves all four partition
-positions. Every port is driven by sg13g2_buf_4 and loaded with 20 fF, and
-every minimum delay is 0.
+Every port is captured or launched by a register next to its pin, with two
+exceptions. ``test_scan_en`` and the scan outputs of the partition chains run
+straight between the top's west pins and the partition pins. Input and output
+delays count from the mean clock arrival at the level's registers, the SDC
+taking as reference the register clock pin nearest the mean, so one constraint
+set serves all four partition positions. Every port is driven by
+sg13g2_buf_4 and loaded with 20 fF, and every minimum delay is 0.
 
 The partition assumes these budgets outside its pins. They stand in its two
 SDC files (``constraints/audio_part.func.sdc``, ``constraints/audio_part.shift.sdc``),
@@ -369,38 +369,50 @@ and its sign-off configuration holds the SDC to them.
      - mode
      - input delay, ns
      - output delay, ns
-   * - ``rst_n``, ``rxK_data``, ``rxK_valid``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+   * - ``rxK_data``, ``rxK_valid``
      - func
      - 2.0
      - -
-   * - ``rxK_ready``, ``cfg_ack``, ``cfg_rdata``, ``bank_we``, ``bank_addr``, ``bank_wdata``
+   * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
      - func
      - -
      - 2.0
-   * - ``test_scan_en``, ``test_scan_in``
+   * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``test_scan_in``
      - func
-     - 7.2 (6.7 up to run P6)
+     - 4.3
+     - -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - func
+     - -
+     - 3.6
+   * - ``test_scan_en``
+     - func
+     - 7.45
      - -
    * - ``test_scan_out``
      - func
      - -
-     - 6.7
+     - 7.45
    * - every port but ``clk``
      - shift
      - 12.5
      - 12.5
 
-The 2.0 ns covers the top's register, about 0.45 mm of route up the gap past
-the bank, and 0.5 ns of skew between the port registers of the two levels. The
-scan ports have no register in the top and run up to 3.8 mm to the top's west
-pins, so they get the top's 4.3 ns (10 ns in ``shift``) plus that route and the
-skew. The Design plan derives these figures (section Wires and port budgets).
-The scan inputs got 7.2 ns: the top's routed repeaters to
-the farthest partition took 2.65 ns in run T4, not the 1.9 ns planned, and
-the partition's scan inputs carried hold delay cells that the routed hold
-did not need (runs P6 and T4), which the ECO rounds now make faster.
-In run P3 the partition's port registers were within 0.324 ns of the mean at
-the slow corner, against the 0.5 ns allowed.
+The 2.0 ns covers the top's register at the north end of the bank gap, about
+0.45 mm of route, and 0.5 ns of skew between the port registers of the two
+levels. The reset, house and configuration signals come from one top register
+for all four partitions (``reset_sync`` and ``config_decoder`` at the west end,
+``house_sync`` at the east end), and ``config_decoder`` captures every
+partition's ``cfg_ack`` and ``cfg_rdata``. The partition chains start on the
+scan heads beside the west pins. These budgets take 0.70 ns a mm of route, the
+slow-corner figure of the routed top of run T4 (2.65 ns over 3.8 mm), to the
+farthest partition, so they hold in all four placements. ``test_scan_en`` and
+``test_scan_out`` get the top's 4.3 ns at its west pins plus 2.65 ns of route
+and the skew. The Design plan derives these figures (section Wires and port
+budgets). Release 1.2 was built and signed off with the earlier partition
+budgets, and these figures will be checked against the routes of the new
+layout. In run P3 the partition's port registers were within 0.324 ns of the
+mean at the slow corner, against the 0.5 ns allowed.
 
 The top's own budgets are the specification's.
 

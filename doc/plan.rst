@@ -130,6 +130,42 @@ A source further off than 0.1% still locks within the loop's range of 2,300 to
 2,500 cycles, but it may fill its five entries, and then the new packet is
 dropped and counted.
 
+All of this is the steady state of a locked group. Lock-up needs its own
+argument. Say a group locks at the pulse ``P``, with ``t = P - 9,000``. It had
+no entry at its previous step, or it would have locked then (a failing head is
+discarded, see below). So every entry it holds ended after that step, less than
+2,396 + 8 = 2,404 cycles before ``P``. With the worst lag of 8,732 cycles from
+an instant to the end of its packet (1080p/23.98 in the table above), a due
+entry, one whose instant is at or before ``t``, has its instant within
+(P - 11,136, P - 9,000]. That span is under 2,136 cycles, less than one source
+period (at least 2,393.4 cycles at +0.1%). So at most one entry is due at a
+lock, and the lock step commits it. After the lock step no entry has its
+instant at or before ``t``, which is where the steady state starts, and the
+argument above holds from there.
+
+Before the lock the group holds entries and commits nothing. A packet that ends
+at ``T``, before the pulse, finds only entries that ended after the previous
+step, with instants within (P - 11,136, T - 59]. That is less than 11,077
+cycles, so at most five samples fit, as above.
+
+The commit in the lock step matters. Without it a due head entry stays until
+the next pulse and the window grows by one house period. The line after the
+barred line, which brings up to four samples of a group at once, can then bring
+a sixth entry, and the packet is dropped. A sixth entry per group would also
+cure this, but it costs 8 x 125 more flip-flops a partition, so we commit at
+the lock instead.
+
+The lock-up bound assumes that the packets before the lock pass their checks.
+Each step discards at most one failing head, so after failing packets older
+entries can remain when the group locks, and the bound does not hold. Such
+drops are counted like any other.
+
+A lock step takes up to three more tracker cycles for its group than a step of
+a locked group, because the head entry goes through the compare again before
+its commit. If all eight groups lock at one pulse, that is 24 cycles before the
+first MAC read (first row of the table below), which come out of the margin of
+973 cycles at two lanes (1,613 at four).
+
 Schedule of a house period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -174,9 +210,10 @@ We do not overlap groups in the pipeline. It costs 96 cycles a period and keeps
 the sequencer simple. The idle time after the last bank write is when held
 coefficient reads run. Coefficient writes do not wait for it. The filter reads
 ``u_coef`` in three cycles of every ten, so a write takes the next free cycle and a
-host load of all 2,048 coefficients runs at the pace of the control stream, about
-five cycles a write, whether or not the partition is filtering. The bench reports the worst period of the workload as
-``FIGURE mac_cycles N``, and register ``0x1040`` gives the same figure.
+host load of all 2,048 coefficients runs at the pace of the control stream, at
+most six cycles a write, whether or not the partition is filtering. The bench
+reports the worst period of the workload as ``FIGURE mac_cycles N``, and
+register ``0x1040`` gives the same figure.
 
 Top level
 ---------
@@ -230,11 +267,11 @@ configuration, so a gate per bank keeps almost all of their clock power off whil
 keeping the gate count and the number of gated clock nets small.
 
 The reset pipeline follows the Interface specification, section "Reset and
-clearing". ``rst_n`` is registered at the west edge, registered again in the top
-band above the pin field of each partition and beside each top unit, and
-captured once more at the partition pin or the unit input. So all registers see
-reset three cycles after the port. With ``rst_n`` first high at the port in
-cycle ``c``:
+clearing". ``rst_n`` is registered at the west edge and registered again in
+``reset_sync`` (``rst_n_dist``), which drives every partition and top unit, and
+it is captured once more at the partition pin or the unit input. So all
+registers see reset three cycles after the port. With ``rst_n`` first high at
+the port in cycle ``c``:
 
 =================== ========================================================
 port cycle          event
@@ -439,8 +476,8 @@ the banks, the banks (219.77 um) and 139.33 um of rows under the north pins,
 Each bank is placed MX with its pins facing north, its east edge 10.03 um inside
 that of its partition. The gap west of each bank is 504.0 um wide and carries
 the signals of its partition, whose pins lie in its first 210 um. Formatters sit
-under their ``tx`` pins, the skid buffers and the registers that face each
-partition at the north end of its gap, the crossbar arbiters and return
+under their ``tx`` pins, the skid buffers of each partition's inputs at the
+north end of its gap, the crossbar arbiters and return
 registers beside each bank, the configuration decoder and reset register at the
 west end and ``house_sync`` at the east end.
 
@@ -705,40 +742,72 @@ crossbar return buses) still gets one register-to-register cycle. The slot
 table's requests are registered once more inside the crossbar for this
 reason, since synthesis merges the table address into the configuration
 address register at the west edge, and a read's lookup missed setup behind
-that route in run C3. The first
-placed run of the top must confirm these figures.
+that route in run C3. On the routed top of run T4 the repeaters to the farthest
+partition took 2.65 ns over 3.8 mm, 0.70 ns a mm at the slow corner with OCV,
+and the partition budgets below use that figure for the long routes.
 
-A signal between the top and a partition is launched or captured by a top
-register at the north end of the gap above the partition pins. The house, reset
-and configuration signals have such a register for each partition, the skid
-buffers of the two inputs sit there, and the bank bus goes to the second
-``bank_writer`` register there. The longest route from a partition pin to such a
-register is about 0.45 mm, up the gap past the bank and across it.
+The input streams and the bank bus of a partition meet a top register at the
+north end of the gap above its pins. The skid buffers of its two inputs sit
+there, and the bank bus goes to the second ``bank_writer`` register beside the
+bank. The longest route from a partition pin to such a register is about
+0.45 mm, up the gap past the bank and across it.
 
-=================================== ==================================================== ==========
-partition ports, mode ``func``       top side at the worst of the four positions          budget
-=================================== ==================================================== ==========
-inputs except the scan ports        0.47 clock-to-output + 0.45 route + 0.5 skew = 1.42  2.0 ns
-outputs except ``test_scan_out``    0.45 route + 0.37 setup + 0.5 skew = 1.32            2.0 ns
-``test_scan_*``                     4.3 top port + 3.8 mm x 0.5 + 0.5 skew = 6.7         6.7 ns
-``test_scan_in`` (run C2 onwards)    4.3 top port + 2.65 routed (T4) + 0.5 skew = 7.45    7.2 ns
-=================================== ==================================================== ==========
+The reset, house and configuration signals are shared. One top register drives
+each of them to all four partitions: ``rst_n_dist`` from ``reset_sync`` at the
+west end, ``part_sample`` and ``part_slot`` from ``house_sync`` at the east end,
+and ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` from
+``config_decoder`` at the west end, which also captures every partition's
+``cfg_ack`` and ``cfg_rdata``. ``house_sync`` is up to 4.7 mm from partition 0,
+and ``config_decoder`` about 3.9 mm from partition 3. The partition chains
+start on the scan heads beside the west pins, and the scan outputs run straight
+to the top's west pins.
 
-The scan inputs take 7.2 ns rather than the 7.45 ns of the sum: with 7.5 ns
-an ECO round of run C1 left two scan inputs of the partition 0.03 and 0.08 ns
-short behind the buffers and hold cells that their first flip-flops need
-(the reason stands in the partition's SDC).
+With 0.47 ns from clock to output of a shared top register, 0.70 ns a mm of
+route and 0.5 ns of skew between the levels' registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 42 14
+
+   * - partition ports, mode ``func``
+     - top side at the farthest partition, ns
+     - budget
+   * - ``rxK_data``, ``rxK_valid``
+     - 0.47 clock-to-output + 0.45 route + 0.5 = 1.42
+     - 2.0 ns
+   * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
+     - 0.45 route + 0.37 setup + 0.5 = 1.32
+     - 2.0 ns
+   * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - 0.47 + 0.70 x 4.7 + 0.5 = 4.26
+     - 4.3 ns
+   * - ``test_scan_in``
+     - 0.47 + 2.65 (3.8 mm) + 0.5 = 3.62
+     - 4.3 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 0.70 x 3.9 + 0.35 setup + 0.5 = 3.58
+     - 3.6 ns
+   * - ``test_scan_out``
+     - 4.3 top port + 2.65 + 0.5 = 7.45
+     - 7.45 ns
+   * - ``test_scan_en``
+     - 4.3 top port + 2.65 + 0.5 = 7.45
+     - 7.45 ns
+
+We give ``test_scan_in`` the same 4.3 ns as the other inputs from a shared
+register. ``test_scan_en`` is held at 0 by case analysis in ``func``. Each
+budget is taken at the farthest of the four placements, so the budgets hold in
+all four. The figures will be checked against the routes of the new layout.
 
 The 0.5 ns allows for the skew between the port registers of the two levels. The
 partition side is one register and at most 50 um of wire, under 0.6 ns, so it
-keeps over 5.8 ns against the 2.0 ns budget. The scan ports run from the west
-ports of the top with no register between, and the farthest partition is 3.8 mm
-away. They leave the partition 1.7 ns, and the first and last flip-flops of each
-chain sit at the pins. In mode ``shift`` every partition port has 12.5 ns, the
-10 ns at the west ports of the top plus 1.9 ns of route and the 0.5 ns of skew.
-Minimum delays are 0, and the flat run with parasitics checks hold across the
-boundary. The budgets count from the mean clock arrival at the registers of the
-partition, so one constraint set serves all four copies.
+keeps over 3.5 ns against budgets of up to 4.3 ns and over 5.8 ns against
+2.0 ns. The scan outputs leave the partition about 1.0 ns, and the last
+flip-flop of each chain sits at its pin. In mode ``shift`` every partition port
+keeps 12.5 ns of the 40 ns period. Minimum delays are 0, and the flat run with
+parasitics checks hold across the boundary. The budgets count from the mean
+clock arrival at the registers of the partition, so one constraint set serves
+all four copies.
 
 Pipelines
 ~~~~~~~~~
@@ -751,12 +820,15 @@ per cycle. The division of a group runs during the MACs of the group before it.
 Power
 -----
 
-The partition grid has Metal1 rails, horizontal Metal5 stripes and vertical
-TopMetal1 stripes, and it ends on TopMetal1 pins. The memories' supply pins are
-vertical Metal4 strips. Metal5 stripes cross those of ``u_coef``, and TopMetal1
-stripes cross those of the rotated history memories, whose strips run east to
-west. The top has vertical TopMetal1 and horizontal TopMetal2 stripes, with
-TopMetal2 for power only, and feeds each partition through its TopMetal1 pins.
+The partition grid has Metal1 rails and vertical TopMetal1 stripes over the
+cells, and it ends on TopMetal1 pins. Metal5 runs parallel to the rails, and a
+Metal5 stripe over the cells would cut the rails of the other net beneath it off
+from their vias, so the rails connect straight to TopMetal1. The memories'
+supply pins are vertical Metal4 strips. Horizontal Metal5 stripes over
+``u_coef`` alone cross its strips, and the TopMetal1 stripes cross those of the
+rotated history memories, whose strips run east to west. The top has vertical
+TopMetal1 and horizontal TopMetal2 stripes, with TopMetal2 for power only, and
+feeds each partition through its TopMetal1 pins.
 
 The 3% static drop is split as 1% inside the partition and 2% in the top,
 because the drops of the two levels add. At the typical corner (1.20 V), where the
