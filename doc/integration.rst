@@ -395,8 +395,8 @@ and its sign-off configuration holds the SDC to them.
      - 7.45
    * - every port but ``clk``
      - shift
-     - 12.5
-     - 12.5
+     - 13.2
+     - 13.2
 
 The 2.0 ns covers the top's register at the north end of the bank gap, about
 0.45 mm of route, and 0.5 ns of skew between the port registers of the two

@@ -804,7 +804,8 @@ partition side is one register and at most 50 um of wire, under 0.6 ns, so it
 keeps over 3.5 ns against budgets of up to 4.3 ns and over 5.8 ns against
 2.0 ns. The scan outputs leave the partition about 1.0 ns, and the last
 flip-flop of each chain sits at its pin. In mode ``shift`` every partition port
-keeps 12.5 ns of the 40 ns period. Minimum delays are 0, and the flat run with
+gets 13.2 ns of the 40 ns period, the top's 10 ns shift budget at its west pins
+plus 2.65 ns of route and the 0.5 ns skew. Minimum delays are 0, and the flat run with
 parasitics checks hold across the boundary. The budgets count from the mean
 clock arrival at the registers of the partition, so one constraint set serves
 all four copies.
