@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -169,8 +169,8 @@
+@@ -184,8 +184,8 @@
  4. The four samples, their ``v`` bits, ``ok`` and the instant are stored in the
     group's pending buffer (group ``4*K + n - 1`` for group ``n`` of partition
     input ``K``). A packet that fails its check is stored with ``ok``
@@ -11,7 +11,7 @@
  
  Output streams
  ~~~~~~~~~~~~~~
-@@ -390,9 +390,46 @@
+@@ -416,9 +416,46 @@
  
  Each group has a 6-bit write pointer ``wp``, shared by its four channels. Commit
  slot ``j`` (0 or 1) has its own write flag, which is 1 for every commit that
@@ -61,20 +61,21 @@
  
  Filter
  ~~~~~~
-@@ -410,8 +447,10 @@
+@@ -436,9 +473,10 @@
  2**14) >>> 15)``.
  
  The bank word of a channel is ``{6'b0, err, v, y}`` with ``v`` the ``v`` bit of
 -its tap-0 history entry and ``err`` the inverse of that entry's ``ok``. When the
--mute bit is set at the house pulse, or the group is not locked, the word is
+-mute bit is set at the house pulse, or the group is not locked after that
+-pulse's tracker step, the word is
 +its tap-0 history entry and ``err`` the inverse of that entry's ``ok``. Because
 +only good entries and the cleared words are ever written, ``err`` is 0 in every
-+word. When the mute bit is set at the house pulse, or the group is not locked,
-+the word is
++word. When the mute bit is set at the house pulse, or the group is not locked
++after that pulse's tracker step, the word is
  ``{6'b0, 1'b0, 1'b1, 24'b0}``. The four words of a group are written to
  ``{house_slot, g, c}`` after its MACs.
  
-@@ -452,6 +491,7 @@
+@@ -489,6 +527,7 @@
  bank write and bank read on one address           cannot happen, because the read slot is never the written slot
  two formatters reading one bank                   round robin, one read per cycle per bank
  a packet for a full group                         dropped and counted, other groups unaffected
