@@ -28,7 +28,11 @@ foreach inst $held {
 }
 
 # Scan chains
+#
+# A chain ends on an ungated register. The scan-out budget leaves about 1 ns
+# from the mean clock arrival to the pin, and a gated leaf arrives late.
 source flow/scripts/scan.tcl
+set scan_end_ungated 1
 set chains [stitch_scan_chains]
 set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
