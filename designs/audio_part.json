@@ -56,6 +56,7 @@
       "+case=house_phase",
       "+case=interp_edge",
       "+case=line_field",
+      "+case=lock_burst",
       "+case=overflow",
       "+case=reset_mid",
       "+case=workload"

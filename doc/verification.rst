@@ -226,6 +226,14 @@ register, so the bench compares the data of every read.
        are read back, three from each partition, from both ends of the memory
        and in every word lane.
      - S2
+   * - lock_burst
+     - 70,000
+     - Both inputs of partition 0 at 1080p/23.98 start their audio in the line
+       before the switching-line gap, so three or four samples of each group
+       arrive in one line and six groups lock on a head entry that is already
+       due. That entry is committed in the locking step, and on input 0 the
+       five entries of each group then fill exactly, with no drop.
+     - R1
 
 Rows R7, R9, R11, R12 and R13 are covered by the four-state reset run and by
 implementation runs, not by this bench. Row R10 is also run on the late change.
@@ -239,6 +247,14 @@ All nine runs pass on the RTL, with ``mac_cycles`` at 1,383 in the workload run
 machine load of about 10) and those of ``audio_part`` up to 37.8 s, within the
 40 s budget. With ``tb/bench.mk`` they take 43 s at a load of about 6, 13 s of
 it in the workload run.
+
+The lock_burst run came later and is not in these times. It passes in 3.9 s
+with ``tb/bench.mk``, on a machine where the other nine took 110 s together. We
+expect it to add about 1.5 s under the sign-off tool, which brings the runs of
+``audio_part`` close to the 40 s budget. A tracker that leaves a due head entry
+pending when it locks fails the run at cycle 51,258, on word 976 of output 1.
+With the model held to that rule instead, the same stimulus passes on such a
+tracker, which then drops one packet in each group of input 0.
 
 The runs used to take 56.7 s under the sign-off tool. Two changes of the design
 brought that down. The partition's configuration writes are posted, with

@@ -37,6 +37,7 @@ LENGTHS = {
     "reset_mid": 118_000,
     "bad_packets": 116_000,
     "interp_edge": 126_000,
+    "lock_burst": 70_000,
 }
 
 # margin after the estimated end of a coefficient load, as a fraction of it
@@ -941,6 +942,37 @@ def case_interp_edge():
     return case
 
 
+def case_lock_burst():
+    # Both inputs of partition 0 run at 1080p/23.98 and start their audio in
+    # the line before the switching-line gap, so the first packet line brings
+    # three or four samples of each group at once. The first house pulse after
+    # that line comes late, and six of the eight groups lock on a head entry
+    # that is already due. On input 0 two more packets of each group follow
+    # before the next pulse, so a lock that left its head entry pending would
+    # drop one packet in each of its four groups.
+    case = Case("lock_burst", 1111)
+    rng = case.rng
+    quiet = standard_start(case, coef=windowed_sinc(), control=0b110)
+    unmute = case.timed(quiet, broadcast_command(0x1000, 0b110))
+    house = unmute + 3000
+    case.house_timing(house, [(house + 700, "1080i50", 1, case.end)])
+    fmt = FORMATS["1080p23"]
+    offsets = [100, 300, 500, 700, 150, 400, 650, 900]
+    ppms = [999, -999, 500, -500, -800, 800, 250, -250]
+    for index, phase in enumerate((5946, 4748)):
+        before_gap = house + phase
+        case.input_video(index, [(before_gap - 6 * fmt.line_period, "1080p23", 1, case.end)])
+        for group in range(4):
+            number = 4 * index + group
+            case.plans[index].sources[group] = Source(before_gap + offsets[number], ppms[number],
+                                                      group_signals(rng, number))
+    registers = [(0, 0x1010 + g) for g in range(8)] + [(0, 0x1020 + g) for g in range(8)]
+    case.reads(case.end - 9000, registers + [(0, 0x1030), (0, 0x1031)])
+    case.checks += [("drop", 0), ("miss", 0), ("unlock", 0), ("lock", 8), ("lock_due", 6),
+                    ("max_pending", 5)]
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "hd_1080p24_gap": case_1080p24_gap,
@@ -951,6 +983,7 @@ CASE_BUILDERS = {
     "reset_mid": case_reset_mid,
     "bad_packets": case_bad_packets,
     "interp_edge": case_interp_edge,
+    "lock_burst": case_lock_burst,
 }
 
 

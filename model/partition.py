@@ -170,7 +170,7 @@ class PartitionResult:
     def __init__(self):
         self.banks = {}
         self.registers = {}
-        self.stats = {"lock": 0, "miss": 0, "unlock": 0, "double": 0, "none": 0,
+        self.stats = {"lock": 0, "lock_due": 0, "miss": 0, "unlock": 0, "double": 0, "none": 0,
                       "discard": 0, "drop": 0, "errors": 0, "commits": 0,
                       "phase31": 0, "max_pending": 0, "max_delay": 0,
                       "max_arrival": 0, "mpf_in": 0,

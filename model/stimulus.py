@@ -43,6 +43,7 @@ FORMATS = {
     "1080i50": VideoFormat("1080i50", 2640, 0, True),
     "1080i59": VideoFormat("1080i59", 2200, 1, True),
     "1080p24": VideoFormat("1080p24", 2750, 0, False),
+    "1080p23": VideoFormat("1080p23", 2750, 1, False),
     "1080p25": VideoFormat("1080p25", 2640, 0, False),
 }
 

@@ -230,9 +230,35 @@ def test_tracker_miss_and_unlock():
     assert events.count("miss") == 8 and "unlock" in events
 
 
-def test_lock_at_or_before_t_is_flagged():
-    with pytest.raises(ModelAmbiguity):
-        Tracker().step(1000, [Entry(1000)], 3, 8)
+def test_lock_at_t_commits_the_head():
+    tracker = Tracker()
+    head = Entry(1000)
+    commits, consumed, events = tracker.step(1000, [head, Entry(3400)], 3, 8)
+    assert events == ["lock", "lock_due"]
+    assert consumed == [head] and [c.entry for c in commits] == [head]
+    assert commits[0].error == 0
+    assert tracker.prev == 1000 << 12
+    assert tracker.phi == (1000 << 12) + PER_NOMINAL
+
+
+def test_lock_far_behind_t_commits_two():
+    tracker = Tracker()
+    entries = [Entry(1000 + 2396 * k) for k in range(4)]
+    commits, consumed, events = tracker.step(1000 + 3 * 2396, entries, 3, 8)
+    assert events == ["lock", "lock_due", "double"]
+    assert consumed == entries[:2]
+    assert tracker.locked and tracker.misses == 0
+
+
+def test_failing_head_is_discarded_alone():
+    tracker = Tracker()
+    bad = Entry(1000, ok=False)
+    good = Entry(3400)
+    commits, consumed, events = tracker.step(5000, [bad, good], 3, 8)
+    assert events == ["discard"] and consumed == [bad] and not commits
+    assert not tracker.locked
+    commits, consumed, events = tracker.step(5000, [good], 3, 8)
+    assert events == ["lock", "lock_due"] and consumed == [good]
 
 
 def test_mu_clamps():

@@ -48,28 +48,24 @@ class Tracker:
         consumed = []
         events = []
 
-        # lock on the head entry
-        if not self.locked and visible:
+        # lock on the head entry, or discard it
+        locking = not self.locked and bool(visible)
+        if locking:
             head = visible[0]
-            if head.ok:
-                self.locked = True
-                self.phi = (head.instant << 12) % MOD36
-                self.per = PER_NOMINAL
-                self.prev = (self.phi - self.per) % MOD36
-                self.misses = 0
-                self.since_lock = 0
-                events.append("lock")
-                # Whether a fresh lock may commit in its own step is not
-                # stated, so a lock must leave phi after t.
-                if signed36(t36 - self.phi) >= 0:
-                    raise ModelAmbiguity("lock with phi at or before t")
-            else:
+            if not head.ok:
                 consumed.append(head)
                 events.append("discard")
-                if len(visible) > 1:
-                    raise ModelAmbiguity("failing head discarded with more entries visible")
-            self._update_mu(t36)
-            return commits, consumed, events
+                self._update_mu(t36)
+                return commits, consumed, events
+            self.locked = True
+            self.phi = (head.instant << 12) % MOD36
+            self.per = PER_NOMINAL
+            self.prev = (self.phi - self.per) % MOD36
+            self.misses = 0
+            self.since_lock = 0
+            events.append("lock")
+            if signed36(t36 - self.phi) >= 0:
+                events.append("lock_due")
 
         if not self.locked:
             return commits, consumed, events
@@ -103,7 +99,7 @@ class Tracker:
                 break
         if len(commits) == 2:
             events.append("double")
-        elif not commits:
+        elif not commits and not locking:
             events.append("none")
         self._update_mu(t36)
         return commits, consumed, events
