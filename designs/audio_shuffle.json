@@ -59,6 +59,7 @@
       "+case=lock_burst",
       "+case=overflow",
       "+case=reset_mid",
+      "+case=slip_twice",
       "+case=workload"
     ]
   },

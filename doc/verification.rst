@@ -18,7 +18,7 @@ Running the bench
 -----------------
 
 ``make -f tb/bench.mk sim`` builds the bench with Verilator and runs every case,
-one after the other, and ends with a line such as ``9 passed, 0 failed``. The
+one after the other, and ends with a line such as ``10 passed, 0 failed``. The
 logs are in ``build/bench/NAME.log``. ``BENCH_CASES`` selects some cases, for
 example ``make -f tb/bench.mk sim BENCH_CASES="reset_mid overflow"``. A single
 run is::
@@ -234,6 +234,13 @@ register, so the bench compares the data of every read.
        due. That entry is committed in the locking step, and on input 0 the
        five entries of each group then fill exactly, with no drop.
      - R1
+   * - slip_twice
+     - 110,000
+     - Output 4 held inside the second packet of a sample until two overruns
+       have passed. The sample that the first slip moved to is overwritten
+       twelve pulses later, so the output must slip again to the sample due
+       then, and the slip count reads 2.
+     - R3
 
 Rows R7, R9, R11, R12 and R13 are covered by the four-state reset run and by
 implementation runs, not by this bench. Row R10 is also run on the late change.
@@ -241,20 +248,26 @@ implementation runs, not by this bench. Row R10 is also run on the late change.
 Results
 -------
 
-All nine runs pass on the RTL, with ``mac_cycles`` at 1,383 in the workload run
-(the limit is 2,395). Under ``signoff run --only lock,design,bench`` the runs of
-``audio_shuffle`` take 28.7 to 33.8 s together (``rtl_simulation_s``, at a
-machine load of about 10) and those of ``audio_part`` up to 37.8 s, within the
-40 s budget. With ``tb/bench.mk`` they take 43 s at a load of about 6, 13 s of
-it in the workload run.
+All eleven runs pass on the RTL, with ``mac_cycles`` at 1,383 in the workload
+run (the limit is 2,395). Their times under the sign-off tool stand in the run
+records of the release builds.
 
-The lock_burst run came later and is not in these times. It passes in 3.9 s
-with ``tb/bench.mk``, on a machine where the other nine took 110 s together. We
-expect it to add about 1.5 s under the sign-off tool, which brings the runs of
-``audio_part`` close to the 40 s budget. A tracker that leaves a due head entry
-pending when it locks fails the run at cycle 51,258, on word 976 of output 1.
-With the model held to that rule instead, the same stimulus passes on such a
-tracker, which then drops one packet in each group of input 0.
+Two runs were written for faults, and each fails on the RTL before its mend:
+
+* lock_burst, for a tracker that leaves a due head entry pending when it
+  locks. Such a tracker fails the run at cycle 51,258, on word 976 of output 1.
+  A copy of the run made from the model held to that rule passes on it, with
+  one packet dropped in each group of input 0.
+* slip_twice, for a formatter whose overrun test compares the house slot with
+  the held sample's read slot while the rest of a slipped sample is flushed,
+  so that the slip target is never checked. On it output 4 starts the sample
+  of the first slip after the flush, although its slot is being overwritten,
+  where the line marker before the sample of the second slip is expected::
+
+      BENCH FAIL run=slip_twice cycle=95609 mismatch output=tx4 word=460 expected=3ff got=000
+
+  A formatter that does not count the second slip fails the slip count read
+  (``mismatch output=sts word=14 expected=002 got=001``).
 
 The runs used to take 56.7 s under the sign-off tool. Two changes of the design
 brought that down. The partition's configuration writes are posted, with

@@ -43,7 +43,7 @@ class Sample:
         self.lines_after = 0
         self.next_packet = 0
         self.packets = None
-        self.slip_on_completion = False
+        self.pending_slips = 0
         self.zero_from = 4
         self.last_late = None
 
@@ -188,10 +188,11 @@ class Formatter:
         self.epoch_pulses.append(cycle)
         self.frame = 0 if block else (self.frame + 1) % BLOCK_FRAMES
 
+        # While a slipped sample is finished with zeros, the next overrun is
+        # that of the sample the slip moved to, the oldest one due.
         active = self.active_sample()
-        if active is not None and active.slip_on_completion:
-            raise ModelAmbiguity("house pulse on output %d before its slip is complete"
-                                 % self.number)
+        if active is not None and active.pending_slips:
+            active = None
         oldest = active or (state.due[0] if state.due else None)
         if oldest is not None and self.pulse_count - oldest.count == SLIP_DISTANCE:
             self.slip(cycle)
@@ -222,9 +223,11 @@ class Formatter:
             if not inside:
                 raise ModelAmbiguity("slip on output %d in mid-sample between units"
                                      % self.number)
-            state.in_progress.slip_on_completion = True
-            state.in_progress.zero_from = unit.packet + 1
-            self.stats["zero_packets"] += 3 - unit.packet
+            sample = state.in_progress
+            if not sample.pending_slips:
+                sample.zero_from = unit.packet + 1
+                self.stats["zero_packets"] += 3 - unit.packet
+            sample.pending_slips += 1
         else:
             if self.stalled and self.frozen_boundary and self.available_at_freeze:
                 raise ModelAmbiguity("slip on output %d at a sample boundary" % self.number)
@@ -385,9 +388,9 @@ class Formatter:
             return
         sample.last_late = late
         self.busy.append((sample.cycle, late))
-        if sample.slip_on_completion:
-            self.slips = min(255, self.slips + 1)
-            self.stats["slips"] += 1
+        if sample.pending_slips:
+            self.slips = min(255, self.slips + sample.pending_slips)
+            self.stats["slips"] += sample.pending_slips
             self.slip_changes.append((sample.cycle, late + 8, self.slips))
 
     def preview(self, limit=None):

@@ -38,6 +38,7 @@ LENGTHS = {
     "bad_packets": 116_000,
     "interp_edge": 126_000,
     "lock_burst": 70_000,
+    "slip_twice": 110_000,
 }
 
 # margin after the estimated end of a coefficient load, as a fraction of it
@@ -512,13 +513,14 @@ class Chain:
 class LongStall(StallPolicy):
     """One long stall in mid-sample followed by a chunked catch-up."""
 
-    def __init__(self, case, after, mode, packet, offset, periods=2):
+    def __init__(self, case, after, mode, packet, offset, periods=2, overruns=1):
         super().__init__(case)
         self.after = after
         self.mode = mode
         self.packet = packet
         self.offset = offset
         self.periods = periods
+        self.overruns = overruns
         self.done = False
         self.line_set = set(self.lines)
 
@@ -546,10 +548,11 @@ class LongStall(StallPolicy):
             if release is None:
                 release = self.free_release(self.pulses[index + 10] + 20, 300,
                                             self.pulses[index + 12] - 150)
-        elif index + 13 < len(self.pulses):
-            # the slip must be complete before the pulse after the overrun
-            release = self.free_release(self.pulses[index + 12] + 200, 300,
-                                        self.pulses[index + 13] - 1400)
+        elif index + SLIP_DISTANCE * self.overruns + 1 < len(self.pulses):
+            # released after the last overrun, clear of the pulse after it
+            last = index + SLIP_DISTANCE * self.overruns
+            release = self.free_release(self.pulses[last] + 200, 300,
+                                        self.pulses[last + 1] - 1400)
         else:
             return []
         if release is None:
@@ -973,6 +976,23 @@ def case_lock_burst():
     return case
 
 
+def case_slip_twice():
+    # Output 4 is held inside a packet for two overruns. The first moves it to
+    # the sample due at that pulse, whose own slot is written again twelve
+    # pulses later while the held sample still waits to be finished.
+    case = Case("slip_twice", 1111)
+    quiet = standard_start(case, coef=windowed_sinc())
+    unmute = case.timed(quiet, broadcast_command(0x1000, 0))
+    house = unmute + 3000
+    case.house_timing(house, [(house + 4000, "1080i50", 1, case.end)])
+    standard_inputs(case, "1080i50", 600)
+    standard_sources(case, house + 2000)
+    case.policies[4] = LongStall(case, house + 8000, "slip", 1, 6, overruns=2)
+    end_reads(case, case.end - 12_000, groups=False, errors=False, slips=True)
+    case.checks += [("drop", 0), ("unlock", 0), ("slips", 2), ("zero_packets", 2)]
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "hd_1080p24_gap": case_1080p24_gap,
@@ -984,6 +1004,7 @@ CASE_BUILDERS = {
     "bad_packets": case_bad_packets,
     "interp_edge": case_interp_edge,
     "lock_burst": case_lock_burst,
+    "slip_twice": case_slip_twice,
 }
 
 

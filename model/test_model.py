@@ -486,10 +486,48 @@ def test_overrun_with_no_sample_started_slips_at_once():
     assert all(p["v"] == [0] * 4 for p in data_packets(formatter, first))
 
 
-def test_pulse_before_the_slip_completes_is_flagged():
+class PulseView(StubView):
+    """Bank words that differ at every house pulse."""
+
+    def bank_word(self, channel, pulse):
+        return (pulse * 131 + channel) & 0x7FFFFF
+
+
+def slipped_run(policy, pulse_count=60):
+    house = house_list(pulse_count)
+    formatter = Formatter(0, PulseView(), policy(StubCase(house)))
+    formatter.run(house, [], [], 10_000 + pulse_count * 2396)
+    held = next(u.sample for u in formatter.units
+                if u.kind == "data" and u.packet == 0 and u.sample.zero_from < 4)
+    order = [u.sample for u in formatter.units if u.kind == "data" and u.packet == 0]
+    return formatter, held, order[order.index(held) + 1:]
+
+
+def test_pulse_while_a_slipped_sample_is_finished_adds_a_due_sample():
     import make_cases
-    house = house_list(60)
-    policy = make_cases.LongStall(StubCase(house), 30_000, "slip", 1, 11)
-    policy.free_release = lambda earliest, words, latest=None: earliest + 2500
-    with pytest.raises(ModelAmbiguity):
-        Formatter(0, StubView(), policy).run(house, [], [], 10_000 + 60 * 2396)
+
+    def policy(case):
+        stall = make_cases.LongStall(case, 30_000, "slip", 1, 11)
+        stall.free_release = lambda earliest, words, latest=None: earliest + 2500
+        return stall
+
+    formatter, held, following = slipped_run(policy)
+    assert formatter.slips == 1 and formatter.stats["zero_packets"] == 2
+    assert [s.count for s in following[:2]] == [held.count + 12, held.count + 13]
+
+
+def test_slip_target_overwritten_during_the_flush_slips_again():
+    import make_cases
+    formatter, held, following = slipped_run(
+        lambda case: make_cases.LongStall(case, 30_000, "slip", 1, 11, overruns=2), 80)
+    assert formatter.slips == 2 and formatter.stats["zero_packets"] == 2
+    assert formatter.slip_changes[-1][2] == 2
+    packets = data_packets(formatter, held)
+    assert all(p["samples"] == [0] * 4 and p["v"] == [1] * 4 for p in packets[2:])
+
+    # the sample of the second overrun follows, with its own bank words
+    target = following[0]
+    assert target.count == held.count + 24
+    words = [PulseView().bank_word(channel, target.data_cycle) for channel in range(16)]
+    sent = [y for p in data_packets(formatter, target) for y in p["samples"]]
+    assert sent == words
