@@ -25,15 +25,15 @@ diff -ruN a/model/filter.py b/model/filter.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -37,6 +37,7 @@
-     "reset_mid": 118_000,
-     "bad_packets": 116_000,
+@@ -39,6 +39,7 @@
      "interp_edge": 126_000,
+     "lock_burst": 70_000,
+     "slip_twice": 110_000,
 +    "failed_hold": 100_000,
  }
  
  # margin after the estimated end of a coefficient load, as a fraction of it
-@@ -235,6 +236,8 @@
+@@ -237,6 +238,8 @@
          events, placed = case.build_events(delays)
          result = simulate(unpack_all(events), case.policies, first_due)
          if not result.ambiguities:
@@ -42,7 +42,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
              return events, result
          moved = 0
          for kind, partition, port, end, _ in result.ambiguities:
-@@ -825,6 +828,16 @@
+@@ -829,6 +832,16 @@
      return case
  
  
@@ -59,7 +59,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def case_bad_packets():
      case = Case("bad_packets", 909)
      rng = case.rng
-@@ -835,14 +848,6 @@
+@@ -839,14 +852,6 @@
      standard_inputs(case, "1080i50", 600)
      standard_sources(case, house + 2000)
  
@@ -74,7 +74,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      def mutate_for(input_index):
          def mutate(packet, words):
              k = packet.sample
-@@ -910,6 +915,74 @@
+@@ -914,6 +919,74 @@
      return case
  
  
@@ -149,10 +149,10 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def case_interp_edge():
      case = Case("interp_edge", 1010)
      rng = case.rng
-@@ -951,6 +1024,7 @@
-     "reset_mid": case_reset_mid,
-     "bad_packets": case_bad_packets,
+@@ -1005,6 +1078,7 @@
      "interp_edge": case_interp_edge,
+     "lock_burst": case_lock_burst,
+     "slip_twice": case_slip_twice,
 +    "failed_hold": case_failed_hold,
  }
  
@@ -222,7 +222,7 @@ diff -ruN a/model/partition.py b/model/partition.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -283,13 +283,41 @@
+@@ -309,13 +309,41 @@
  
  def test_history_write_flags():
      history = GroupHistory()
