@@ -29,10 +29,12 @@ foreach inst $held {
 
 # Scan chains
 #
-# A chain ends on an ungated register. The scan-out budget leaves about 1 ns
-# from the mean clock arrival to the pin, and a gated leaf arrives late.
+# A chain ends on an ungated register beside its scan-out pin. The scan-out
+# budget leaves about 1 ns from the mean clock arrival to the pin, and a chain
+# end at the far side of the partition took 0.97 ns with ideal clocks.
 source flow/scripts/scan.tcl
 set scan_end_ungated 1
+set scan_end_at_pin 1
 set chains [stitch_scan_chains]
 set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {

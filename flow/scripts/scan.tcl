@@ -67,8 +67,38 @@ proc stitch_scan_chains {} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set count [llength $flops]
   set chains $::scan_chains
+
+  # Where the level asks for it (scan_end_at_pin), each chain ends on the
+  # eligible register nearest its scan-out pin, taken out before the slices
+  # are cut. Only the shift path then makes the long hop to it.
+  set pin_ends {}
+  if {[info exists ::scan_end_at_pin] && $::scan_end_at_pin} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set box [[$block findBTerm "test_scan_out\[$chain\]"] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set by_distance {}
+      foreach flop $flops {
+        lappend by_distance [list [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}] $flop]
+      }
+      set chosen ""
+      foreach candidate [lsort -integer -index 0 $by_distance] {
+        set flop [lindex $candidate 1]
+        if {![samples_port [lindex $flop 0]] && ![gated_end [lindex $flop 0]]} {
+          set chosen $flop
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        error "scan: no register can end chain $chain"
+      }
+      lappend pin_ends $chosen
+      set flops [lsearch -all -inline -not -exact $flops $chosen]
+    }
+  }
+
+  set count [llength $flops]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set band [expr {max(3780, int(sqrt($core_area / max($count, 1))))}]
@@ -102,6 +132,10 @@ proc stitch_scan_chains {} {
         lappend order {*}$row
         incr step
       }
+    }
+
+    if {[llength $pin_ends]} {
+      lappend order [lindex $pin_ends $chain]
     }
 
     # A chain must not end on a register that samples an input port, such
