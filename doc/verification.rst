@@ -278,13 +278,16 @@ and the channel status bytes also have one clock gate each, which leaves 255
 gates in the design instead of 397. The kit models every gate with a UDP latch,
 and these gates had taken about half of the simulation time.
 
+The table gives the sign-off's mutant and coverage checks as ``make ci`` ran
+them at commit 60991b5, with the eleven runs.
+
 ===================== ============== =================
 mutant check          ``audio_part`` ``audio_shuffle``
 ===================== ============== =================
 caught, all modules   27 of 30       29 of 30
 caught, control logic 18 of 20       17 of 20
-lines covered         98.3%          not run
-branches covered      97.3%          not run
+lines covered         98.3%          98.3%
+branches covered      97.3%          96.6%
 ===================== ============== =================
 
 The posted writes and the shared clock gates had left new survivors, and three
@@ -313,7 +316,7 @@ open weaknesses of the bench.
        is never decided in the others. Held in every group, the same change
        fails that run.
    * - ``audio_part``
-     - ``rate_tracker.sv`` line 151
+     - ``rate_tracker.sv`` line 153
      - ``!entry_taken`` held
      - The test decides only in the period after a group's seventh miss in a
        row. No run has a group miss exactly seven periods and then take a
@@ -337,16 +340,16 @@ open weaknesses of the bench.
      - ``mac_array.sv`` line 177
      - the ``hist_tag_delay`` compare held at 1
      - The word register then also loads in cycles with another read or none.
-       Held in every partition, the change still passes all nine runs, so with
-       the present read schedule the compare looks redundant. We have not
-       shown that it is.
+       Held in every partition, the change passed the nine runs that the
+       bench had before lock_burst and slip_twice, so with the present read
+       schedule the compare looks redundant. We have not shown that it is.
    * - ``audio_shuffle``
      - ``filter_sequencer.sv`` line 134
      - ``phase != CLEAR`` held at 1
      - Only a house pulse during clearing shows it, and no run drives one
        because the specification does not define what it does.
    * - ``audio_shuffle``
-     - ``anc_formatter.sv`` line 172
+     - ``anc_formatter.sv`` line 185
      - slip-count saturation at 255
      - It needs 255 slips on one output, more than a run of this length can
        give.
