@@ -473,6 +473,14 @@ budgets would hide the other crossings. The check passes when setup and hold WNS
 are both at least 0 ns over all four sessions. Each session uses three threads
 (``FLAT_THREADS``).
 
+The ``func`` session at the slow corner also lists the top's side of every
+partition port, as the partition's SDC counts it: for an input, the latest
+arrival after the clock at the reference register, and for an output, how long
+before the next edge (less the 0.26 ns uncertainty) the partition's driver must
+switch. The check prints the worst of the four partitions for each port. These
+are figures for the run records set beside the partition's budgets, and they do
+not decide the check.
+
 ``flat-timing`` always reads the final SPEF. At an earlier stage
 ``flat-timing-estimate`` times the netlists without any parasitics, and with
 ideal clocks up to ``4_place``. Its result line names the estimate, and it does

@@ -97,6 +97,24 @@ done
 echo "worst paths across a partition boundary (slack in ns):"
 printf '  %s\n' "${crossings[@]}"
 
+# Top side of the partition ports, the worst of the four partitions (ns)
+if [ $no_spef$ideal = 00 ]; then
+  echo "top side of the partition ports, func slow (input: arrival after the reference clock; output: time needed before the next edge):"
+  grep '^PORT \(input\|output\) ' "$work/func_slow.log" | awk '
+    {
+      name = $3; sub(/^u_part[0-9]+\//, "", name); sub(/\[[0-9]+\]$/, "", name)
+      key = $2 " " name
+    }
+    $4 == "untimed" { untimed[key] = 1; next }
+    {
+      if (!(key in worst) || $4 > worst[key]) { worst[key] = $4; where[key] = $3 }
+    }
+    END {
+      for (key in worst) printf "  %-8s %-14s %7.3f  %s\n", substr(key, 1, index(key, " ") - 1), substr(key, index(key, " ") + 1), worst[key], where[key]
+      for (key in untimed) if (!(key in worst)) printf "  %-8s %-14s untimed\n", substr(key, 1, index(key, " ") - 1), substr(key, index(key, " ") + 1)
+    }' | sort
+fi
+
 read -r setup_value setup_where <<< "$worst_setup"
 read -r hold_value hold_where <<< "$worst_hold"
 summary=$(printf 'setup WNS %.3f ns (%s), hold WNS %.3f ns (%s), %s' \

@@ -171,4 +171,56 @@ foreach check {setup hold} delay {max min} {
   }
 }
 close $file
+
+# Top side of the partition port budgets, func at the slow corner
+#
+# For a partition input, the latest arrival after the clock at the SDC's
+# reference register, taken at the first cell input inside the partition. For
+# an output, how long before the next edge after that clock, less the setup
+# uncertainty, the partition's driver must switch, which is how the
+# partition's output delay counts. Hierarchical pins are not path points, so
+# both figures include the partition's own wire at the pin, a few ps too
+# many. The worst of the four partitions is set beside the partition SDC's
+# figure in the run records.
+if {!$ideal && $::env(FLAT_TOP_SPEF) ne "" && $corner eq "slow" && [regexp {func} [file tail $::env(FLAT_SDC)]]} {
+  set reference [get_pins $::port_reference_pin]
+  set latest [::clock_arrival::edges [lindex [$reference vertices] 0] rise max]
+  if {![dict size $latest]} {
+    error "no clock arrival at the port reference $::port_reference_pin"
+  }
+  set reference_time [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $latest]]]
+  set period [get_property [get_clocks clk] period]
+  set uncertainty 0.26
+  puts [format "PORT REFERENCE TIME %.3f" $reference_time]
+  foreach pin [get_pins u_part*/*] {
+    set name [get_property $pin name]
+    if {$name eq "clk"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      puts "PORT $direction [get_full_name $pin] untimed"
+      continue
+    }
+    set inside "[get_full_name [$pin instance]]/"
+    set figure ""
+    foreach point [get_property [lindex $ends 0] points] {
+      if {[string first $inside [get_full_name [get_property $point pin]]] != 0} {
+        continue
+      }
+      if {$direction eq "input"} {
+        if {$figure eq ""} {
+          set figure [expr {[get_property $point arrival] - $reference_time}]
+        }
+      } else {
+        set figure [expr {$reference_time + $period - $uncertainty - [get_property $point required]}]
+      }
+    }
+    if {$figure eq ""} {
+      error "no point inside [get_full_name [$pin instance]] on the worst path through [get_full_name $pin]"
+    }
+    puts [format "PORT %s %s %.3f" $direction [get_full_name $pin] $figure]
+  }
+}
 puts "SESSION DONE"
