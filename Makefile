@@ -293,7 +293,7 @@ $(eval $(call back_end,$(TOP),$(TOP_ENV),top,$(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(
 # the one the top was routed with
 $(TOP)/5_cts.inputs: $(IMPL)/reports/final_clock_mean.txt $(SCRIPTS)/top_tree.tcl $(SCRIPTS)/edge_diodes.tcl
 $(TOP)/6_1_grt.inputs: $(SCRIPTS)/top_tree.tcl
-$(TOP)/6_2_route.inputs $(TOP)/6_final.inputs: $(SCRIPTS)/car_diodes.tcl
+$(PART)/6_2_route.inputs $(PART)/6_final.inputs $(TOP)/6_2_route.inputs $(TOP)/6_final.inputs: $(SCRIPTS)/car_diodes.tcl
 $(TOP)/6_3_eco.inputs: $(PART_VIEW_FILES) top-abstract-same
 top-abstract-same: $(IMPL)/audio_part.lef $(PART)/audio_part.lef
 	@if diff -q <(grep -v '^ *#' $(IMPL)/audio_part.lef) <(grep -v '^ *#' $(PART)/audio_part.lef) >/dev/null; then \

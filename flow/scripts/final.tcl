@@ -10,27 +10,29 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 global_connect
 
-# At the top, gates that the ECO's rerouted nets bring near the cumulative
-# antenna limit get diodes of their own (car_diodes.tcl), twice at most
-if {$design eq "audio_shuffle"} {
-  source flow/scripts/car_diodes.tcl
+# Gates that the ECO's rerouted nets bring near the cumulative antenna limit
+# get diodes of their own (car_diodes.tcl), twice at most
+source flow/scripts/car_diodes.tcl
+if {$design eq "audio_part"} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+} else {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-  set route_args [list -output_drc $build/reports/final_car_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
-  set added 0
-  for {set round 0} {$round < 2} {incr round} {
-    set count [repair_cumulative_antennas final_$round 10 $route_args]
-    if {$count == 0} {
-      break
-    }
-    incr added $count
-  }
-  if {$added > 0} {
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-  }
-  check_antennas -report_file $build/reports/final_antennas.txt
 }
+set route_args [list -output_drc $build/reports/final_car_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+set added 0
+for {set round 0} {$round < 2} {incr round} {
+  set count [repair_cumulative_antennas final_$round 10 $route_args]
+  if {$count == 0} {
+    break
+  }
+  incr added $count
+}
+if {$added > 0} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+check_antennas -report_file $build/reports/final_antennas.txt
 
 # The database and DEF are written before extraction, which drops the
 # router's patches

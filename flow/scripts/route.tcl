@@ -20,36 +20,28 @@ write_db $build/6_2_route_unrepaired.odb
 # Antennas that the final wiring still breaks, three rounds at most. The fill
 # comes out first so the diodes find room.
 #
-# At the top the repair keeps a margin of 10% under the technology LEF's
-# ratios: on build C8's top the kit's antenna deck read a crossbar mux2's
-# gate at 201.8 where the router read 199.4 (run A1). check_antennas knows
-# no margin, so at the top each round repairs and routes again only if the
-# repair added cells. repair_antennas applies the margin to the partial
-# ratios only (run A2).
-if {$design eq "audio_part"} {
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas
-    detailed_route {*}$route_args
+# The repair keeps a margin of 10% under the technology LEF's ratios: on
+# build C8's top the kit's antenna deck read a crossbar mux2's gate at 201.8
+# where the router read 199.4 (run A1). check_antennas knows no margin, so
+# each round repairs and routes again only if the repair added cells.
+# repair_antennas applies the margin to the partial ratios only (run A2), so
+# gates near the cumulative limit get diodes of their own (car_diodes.tcl),
+# twice at most. The partition's highest gate read 199.9 in the strict deck
+# on release 1.2, which had no such step there.
+set block [ord::get_db_block]
+for {set round 0} {$round < 3} {incr round} {
+  remove_fillers
+  set cells [llength [$block getInsts]]
+  repair_antennas -ratio_margin 10
+  set added [expr {[llength [$block getInsts]] - $cells}]
+  puts "antennas: round $round added $added cells at a 10% margin"
+  if {$added == 0} {
+    break
   }
-} else {
-  set block [ord::get_db_block]
-  for {set round 0} {$round < 3} {incr round} {
-    remove_fillers
-    set cells [llength [$block getInsts]]
-    repair_antennas -ratio_margin 10
-    set added [expr {[llength [$block getInsts]] - $cells}]
-    puts "antennas: round $round added $added cells at a 10% margin"
-    if {$added == 0} {
-      break
-    }
-    detailed_route {*}$route_args
-  }
-  # The margin above leaves cumulative ratios alone, so gates near that
-  # limit get diodes of their own (car_diodes.tcl), twice at most
-  source flow/scripts/car_diodes.tcl
-  for {set round 0} {$round < 2 && [repair_cumulative_antennas route_$round 10 $route_args] > 0} {incr round} {
-  }
+  detailed_route {*}$route_args
+}
+source flow/scripts/car_diodes.tcl
+for {set round 0} {$round < 2 && [repair_cumulative_antennas route_$round 10 $route_args] > 0} {incr round} {
 }
 check_antennas -report_file $build/reports/route_antennas.txt
 
