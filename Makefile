@@ -365,6 +365,14 @@ pictures: $(PART)/6_final.odb $(TOP)/6_final.odb
 	  -rd "title=audio_shuffle, $(PICTURE_BUILD): standard cells by unit, the partitions' own included" \
 	  -rd "macros=memories, partitions" -rd "inner=$(PICTURES)/audio_part.cells@audio_part" -r $(SCRIPTS)/unit_png.py
 
+# Top side of the partition port budgets on the final top, slow corner with
+# the extracted SPEF, the worst of the four partitions for each port
+.PHONY: report-part-ports
+report-part-ports: $(TOP)/6_final.odb
+	DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final CORNER=slow $(TOP_LATE_ENV) $(OPENROAD) -no_init -no_splash -exit \
+	  $(SCRIPTS)/report_part_ports.tcl > $(TOP)/reports/part_ports.log 2>&1
+	@grep -E '^(wires|PORT)' $(TOP)/reports/part_ports.log
+
 check-top: $(TOP)/4_place.odb
 	$(call run,check-top,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/check_top_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(TOP)/logs/check_floorplan.log

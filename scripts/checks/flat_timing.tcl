@@ -203,18 +203,22 @@ if {!$ideal && $::env(FLAT_TOP_SPEF) ne "" && $corner eq "slow" && [regexp {func
       puts "PORT $direction [get_full_name $pin] untimed"
       continue
     }
+    # The slack is the same at every point of a path, so the latest arrival
+    # the path allows at a point is its arrival there plus the slack
     set inside "[get_full_name [$pin instance]]/"
+    set end [lindex $ends 0]
     set figure ""
-    foreach point [get_property [lindex $ends 0] points] {
+    foreach point [get_property $end points] {
       if {[string first $inside [get_full_name [get_property $point pin]]] != 0} {
         continue
       }
+      set arrival [get_property $point arrival]
       if {$direction eq "input"} {
         if {$figure eq ""} {
-          set figure [expr {[get_property $point arrival] - $reference_time}]
+          set figure [expr {$arrival - $reference_time}]
         }
       } else {
-        set figure [expr {$reference_time + $period - $uncertainty - [get_property $point required]}]
+        set figure [expr {$reference_time + $period - $uncertainty - ($arrival + [get_property $end slack])}]
       }
     }
     if {$figure eq ""} {
