@@ -31,38 +31,38 @@ max = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "house_*"
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [0.0, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "test_scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 7.45]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 7.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
