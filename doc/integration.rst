@@ -371,48 +371,45 @@ and its sign-off configuration holds the SDC to them.
      - output delay, ns
    * - ``rxK_data``, ``rxK_valid``
      - func
-     - 2.0
+     - 2.6
      - -
    * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
      - func
      - -
-     - 2.0
+     - 2.6
    * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``test_scan_in``
      - func
-     - 4.3
+     - 5.6
      - -
    * - ``cfg_ack``, ``cfg_rdata``
      - func
      - -
-     - 3.6
+     - 6.0
    * - ``test_scan_en``
      - func
-     - 7.45
+     - 7.6
      - -
    * - ``test_scan_out``
      - func
      - -
-     - 7.45
+     - 7.6
    * - every port but ``clk``
      - shift
      - 13.2
      - 13.2
 
-The 2.0 ns covers the top's register at the north end of the bank gap, about
-0.45 mm of route, and 0.5 ns of skew between the port registers of the two
-levels. The reset, house and configuration signals come from one top register
-for all four partitions (``reset_sync`` and ``config_decoder`` at the west end,
-``house_sync`` at the east end), and ``config_decoder`` captures every
-partition's ``cfg_ack`` and ``cfg_rdata``. The partition chains start on the
-scan heads beside the west pins. These budgets take 0.70 ns a mm of route, the
-slow-corner figure of the routed top of run T4 (2.65 ns over 3.8 mm), to the
-farthest partition, so they hold in all four placements. ``test_scan_en`` and
-``test_scan_out`` get the top's 4.3 ns at its west pins plus 2.65 ns of route
-and the skew. The Design plan derives these figures (section Wires and port
-budgets). Release 1.2 was built and signed off with the earlier partition
-budgets, and these figures will be checked against the routes of the new
-layout. In run P3 the partition's port registers were within 0.324 ns of the
-mean at the slow corner, against the 0.5 ns allowed.
+The budgets are the top's side of each port as built, at the farthest of the
+four partitions, with about 0.3 ns to spare, so they hold in all four
+placements. The reset, house and configuration signals come from one top
+register for all four partitions (``reset_sync`` and ``config_decoder`` at the
+west end, ``house_sync`` at the east end), and ``config_decoder`` captures every
+partition's ``cfg_ack`` and ``cfg_rdata``, so those routes run up to 4.7 mm. The
+partition chains start on the scan heads beside the west pins. ``test_scan_en``
+and ``test_scan_out`` run straight to the top's west pins, whose own budget is
+4.3 ns. ``make report-part-ports`` lists the top's side of every port on the
+final top, and the flat timing check lists the same figures with both levels'
+parasitics. The Design plan gives the figures of build C12 (section Wires and
+port budgets).
 
 The top's own budgets are the specification's.
 

@@ -742,9 +742,7 @@ crossbar return buses) still gets one register-to-register cycle. The slot
 table's requests are registered once more inside the crossbar for this
 reason, since synthesis merges the table address into the configuration
 address register at the west edge, and a read's lookup missed setup behind
-that route in run C3. On the routed top of run T4 the repeaters to the farthest
-partition took 2.65 ns over 3.8 mm, 0.70 ns a mm at the slow corner with OCV,
-and the partition budgets below use that figure for the long routes.
+that route in run C3.
 
 The input streams and the bank bus of a partition meet a top register at the
 north end of the gap above its pins. The skid buffers of its two inputs sit
@@ -759,53 +757,57 @@ and ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` from
 ``config_decoder`` at the west end, which also captures every partition's
 ``cfg_ack`` and ``cfg_rdata``. ``house_sync`` is up to 4.7 mm from partition 0,
 and ``config_decoder`` about 3.9 mm from partition 3. The partition chains
-start on the scan heads beside the west pins, and the scan outputs run straight
-to the top's west pins.
+start on the scan heads beside the west pins, and the scan outputs and
+``test_scan_en`` run straight to the top's west pins, whose own budget is
+4.3 ns.
 
-With 0.47 ns from clock to output of a shared top register, 0.70 ns a mm of
-route and 0.5 ns of skew between the levels' registers:
+We take the partition budgets from the top as built. ``make
+report-part-ports`` times the top with the partitions' views and lists, for
+each partition port, the top's side at the farthest of the four partitions:
+for an input, the latest arrival at the pin after the mean register clock
+arrival, and for an output, how long before the next edge (less the 0.26 ns
+uncertainty) it must arrive. The budgets below add about 0.3 ns to the figures
+of build C12 after the top's global route (wires estimated from placement).
+The routes are slower than a planned buffered wire, because the top's repair
+leaves a route alone while its path meets timing against the partition's
+views, and these paths do (the partition's own side is short). For example,
+``cfg_addr[6]`` takes nine buffer stages of 0.4 to 0.6 ns from the west end to
+``u_part3``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 42 14
+   :widths: 60 22 18
 
    * - partition ports, mode ``func``
-     - top side at the farthest partition, ns
+     - top side (C12)
      - budget
    * - ``rxK_data``, ``rxK_valid``
-     - 0.47 clock-to-output + 0.45 route + 0.5 = 1.42
-     - 2.0 ns
+     - 1.91 ns
+     - 2.6 ns
    * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
-     - 0.45 route + 0.37 setup + 0.5 = 1.32
-     - 2.0 ns
-   * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
-     - 0.47 + 0.70 x 4.7 + 0.5 = 4.26
-     - 4.3 ns
-   * - ``test_scan_in``
-     - 0.47 + 2.65 (3.8 mm) + 0.5 = 3.62
-     - 4.3 ns
+     - 2.36 ns
+     - 2.6 ns
+   * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``test_scan_in``
+     - 5.28 ns
+     - 5.6 ns
    * - ``cfg_ack``, ``cfg_rdata``
-     - 0.70 x 3.9 + 0.35 setup + 0.5 = 3.58
-     - 3.6 ns
+     - 5.71 ns
+     - 6.0 ns
    * - ``test_scan_out``
-     - 4.3 top port + 2.65 + 0.5 = 7.45
-     - 7.45 ns
+     - 7.37 ns
+     - 7.6 ns
    * - ``test_scan_en``
-     - 4.3 top port + 2.65 + 0.5 = 7.45
-     - 7.45 ns
+     - not timed
+     - 7.6 ns
 
-We give ``test_scan_in`` the same 4.3 ns as the other inputs from a shared
-register. ``test_scan_en`` is held at 0 by case analysis in ``func``. Each
-budget is taken at the farthest of the four placements, so the budgets hold in
-all four. The figures will be checked against the routes of the new layout.
-
-The 0.5 ns allows for the skew between the port registers of the two levels. The
-partition side is one register and at most 50 um of wire, under 0.6 ns, so it
-keeps over 3.5 ns against budgets of up to 4.3 ns and over 5.8 ns against
-2.0 ns. The scan outputs leave the partition about 1.0 ns, and the last
-flip-flop of each chain sits at its pin. In mode ``shift`` every partition port
-gets 13.2 ns of the 40 ns period, the top's 10 ns shift budget at its west pins
-plus 2.65 ns of route and the 0.5 ns skew. Minimum delays are 0, and the flat run with
+Each budget is taken at the farthest of the four placements, so the budgets
+hold in all four. ``test_scan_en`` is held at 0 by case analysis in ``func``
+and takes the scan outputs' figure. The last flip-flop of each partition
+chain sits beside its scan-out pin, which leaves the partition 0.8 ns from
+the mean clock arrival to the pin. In mode ``shift`` every partition port gets
+13.2 ns of the 40 ns period, the top's 10 ns shift budget at its west pins plus
+2.65 ns of route (the repeaters to the farthest partition on the routed top of
+run T4) and 0.5 ns of skew. Minimum delays are 0, and the flat run with
 parasitics checks hold across the boundary. The budgets count from the mean
 clock arrival at the registers of the partition, so one constraint set serves
 all four copies.
