@@ -1,7 +1,13 @@
-# Checks run by continuous integration, in order; each step is one command.
-# The last line is the count of steps that passed and failed.
+# Checks run by continuous integration; each step is one command. The model
+# and the cases come first, since the second rewrites tests/cases. Then the
+# bench lane and the flow lane run side by side, each in order, with every
+# step's output kept in build/ci and printed at the end. The last line is the
+# count of steps that passed and failed.
 
-CI_STEPS := model-test cases-current bench-part bench-top flow-part check-part early-part early-top
+CI_FIRST := model-test cases-current
+CI_BENCH := bench-part bench-top
+CI_FLOW := flow-part check-part early-part early-top
+CI_STEPS := $(CI_FIRST) $(CI_BENCH) $(CI_FLOW)
 
 .PHONY: ci model-test cases-current bench-part bench-top flow-part early-top $(addprefix ci-step-,$(CI_STEPS))
 
@@ -25,11 +31,24 @@ early-top: $(TOP)/1_synth.v $(PART)/audio_part_typ.lib
 	$(SIGNOFF) run signoff/audio_shuffle.toml --early $(TOP)/1_synth.v --out build/signoff/early_top
 
 ci:
-	@mkdir -p build
-	@passed=0; failed=0; \
+	@mkdir -p build/ci && rm -f build/ci/*.log build/ci/*.verdict
+	@lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory PART_VIEWS=early $$step > build/ci/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    echo "$$verdict $$(( $$(date +%s) - start ))" > build/ci/$$step.verdict; \
+	  done; \
+	}; \
+	lane $(CI_FIRST); \
+	lane $(CI_BENCH) & bench=$$!; \
+	lane $(CI_FLOW); \
+	wait $$bench; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory PART_VIEWS=early $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  cat build/ci/$$step.log 2>/dev/null; \
+	  read -r verdict seconds < build/ci/$$step.verdict 2>/dev/null || verdict=FAILED; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); echo "== $$step passed in $$seconds s"; \
 	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
