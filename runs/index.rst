@@ -116,6 +116,12 @@ C11   80538e3    audio_part     ECO sign-off: PASS    +0.064    0.000     +0.027
 C11   80538e3    audio_shuffle  ECO sign-off: OPEN    +0.023    0.000     +0.110     -        0     11.701
 C11   80538e3    both           flat timing: PASS     +0.023    -         +0.027     -        -     11.701
 C11   80538e3    both           strict antenna: PASS  -         -         -          -        -     11.701
+C12   5629a80    audio_part     detailed placement    +0.285    0.000     -0.231     -        -     2.349
+C12   5629a80    audio_part     clock tree            +0.047    0.000     +0.073     -        -     2.349
+C12   5629a80    audio_part     global route          +0.008    0.000     +0.058     0        -     2.349
+C12   5629a80    audio_part     detailed route        -         -         -          -        0     2.349
+C12   5629a80    audio_shuffle  clock tree            +0.126    0.000     +0.077     -        -     11.701
+C12   5629a80    audio_shuffle  global route          +0.240    0.000     +0.061     0        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -213,3 +219,7 @@ Records:
   ``tool:`` row, every own check passed (the strict antenna checks at 200
   on all four GDS and their broken-input run among them); its layout equal
   to C10's; the nine gates of A1 before and after; stage times.
+* :doc:`c12_layout_build`: the new layout of the tracker, formatter and
+  port-budget repairs, with chain ends at the scan-out pins and the partition's
+  antenna steps; the stages it reached in its session and the top's side of
+  the partition ports at its global route.

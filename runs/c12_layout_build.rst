@@ -1,0 +1,138 @@
+C12: the new layout for the tracker, formatter and port-budget repairs
+======================================================================
+
+``make -j2 NUM_CORES=6 signoff`` in a fresh clone with the lock beside it
+(``../shared/lock``), started at 09:01:47 at 5629a80 with the synthesis,
+floorplan and power grid of two earlier starts of the same run kept (their
+inputs were unchanged). It builds the RTL of adc3ec4 (rate tracker) and
+1fc3ce5 (formatter), so both levels and the late ECO's levels are laid out
+anew. Stages that had not started when main moved took its later commits by
+``git pull`` in the clone, which changed only their scripts and constraints:
+
+========== ============================================ ===========================
+commit     change                                       taken before
+========== ============================================ ===========================
+dd1a8e7    flat timing lists the partition port figures the own checks
+ef45359    partition antenna steps (10% margin, diodes  the partition's detailed
+           by cumulative ratio)                         routing
+ea43208    ``make report-part-ports``                   the own checks
+c8b4d06    partition port budgets from the top as built the partition's ECO rounds
+========== ============================================ ===========================
+
+So the partition was synthesized, placed and clocked against the budgets of
+1ff30db (2.0, 4.3, 3.6 and 7.45 ns, derived from a planned wire delay) and
+repaired and signed off against those of c8b4d06 (2.6, 5.6, 6.0 and 7.6 ns). A
+build from a clean checkout of main uses the second set from the start.
+
+Result so far: the run was still going at the end of the session. Every stage
+took about three times as long as in C11: partition placement 474 s (C11
+150 s), its clock tree 1,440 s (479 s), global route 907 s (279 s); top
+placement 382 s (137 s), clock tree 691 s (224 s), global route 588 s (205 s).
+The partition's detailed route with the new antenna steps took 7,594 s (C11
+1,550 s without them). At that pace the sign-off of the top and the late
+ECO's levels could not finish within the session.
+
+Two starts before this one
+--------------------------
+
+The scan outputs' budget of 7.45 ns (1ff30db) leaves the partition 0.985 ns
+from the mean clock arrival to the pin. The first start placed the partition
+with the chains of release 1.2, whose ends lie where each chain's snake
+closes at the north edge of its slice, up to 1 mm from the scan-out pins at
+the partition's north-west corner. The placement's worst path, with ideal
+clocks::
+
+    u_pending/gen_group[3].gen_entry[4].stored[92]  (a gated register)
+      -> scan_out_buffer_3 (sg13g2_buf_4, 0.202 pF) -> test_scan_out[3]
+    0.868 ns arrival, 0.985 ns required, slack +0.117 ns
+
+A gated leaf arrives after the mean, so the clock tree would have eaten that
+margin. The second start ended the chains on ungated registers (1f55a24),
+which gave +0.012 ns on ``u_pending/timing_select[28]`` to
+``test_scan_out[1]``, still behind 0.206 pF of wire. The third start, this
+run, ends each chain on the eligible register nearest its scan-out pin
+(5629a80): the scan outputs left the placement's worst paths, whose slack
+rose to +0.285 ns (MAC lanes).
+
+===================================== ========= ========= =========
+partition placement, ideal clocks     start 1   start 2   C12
+===================================== ========= ========= =========
+worst setup slack, ns                 +0.117    +0.012    +0.285
+worst path                            scan out  scan out  MAC lane
+===================================== ========= ========= =========
+
+Stages reached
+--------------
+
+===================== ============== ============== ==================================
+stage                 partition      top            notes
+===================== ============== ============== ==================================
+placement             474 s          382 s          partition 55.7% utilized (53.2%
+                                                    entering placement, as in C11)
+clock tree            1,440 s        691 s          WNS +0.047 / +0.126 ns, hold
+                                                    +0.073 / +0.077 ns
+global route          907 s          588 s          no overflow at either level; WNS
+                                                    +0.008 / +0.240 ns
+detailed route        7,594 s        running        partition: 0 violations, 0 antenna
+                                                    violations
+===================== ============== ============== ==================================
+
+The partition's antenna steps added 69, 16 and 1 diodes at a 10% margin and
+then 38 and 4 diodes beside gates whose cumulative ratio stood at 180 to 197
+of 200 in the router (``reports/route_0_car.txt``, ``route_1_car.txt``), for
+example ``u_pending/place19907/A`` at 196.68 on Metal4. Release 1.2's
+partition had no such step, and its highest gate read 199.9 in the strict
+deck.
+
+Port budgets
+------------
+
+``flow/scripts/report_part_ports.tcl`` on the top's global-route database of
+this run (slow corner, wires estimated from placement, the partitions'
+implementation views), the worst of the four partitions for each port::
+
+    wires: placement estimate; mean register clock arrival 4.572 ns
+    PORT input  cfg_addr         5.283  u_part3/cfg_addr[6]
+    PORT input  cfg_req          1.951  u_part2/cfg_req
+    PORT input  cfg_wdata        4.309  u_part3/cfg_wdata[1]
+    PORT input  cfg_we           4.283  u_part3/cfg_we
+    PORT input  house_sample     3.871  u_part0/house_sample
+    PORT input  house_slot       4.259  u_part0/house_slot[1]
+    PORT input  rst_n            4.672  u_part3/rst_n
+    PORT input  rx0_data         1.445  u_part0/rx0_data[6]
+    PORT input  rx0_valid        1.839  u_part0/rx0_valid
+    PORT input  rx1_data         1.395  u_part0/rx1_data[0]
+    PORT input  rx1_valid        1.905  u_part0/rx1_valid
+    PORT input  test_scan_in     3.677  u_part3/test_scan_in[2]
+    PORT output bank_addr        2.248  u_part3/bank_addr[8]
+    PORT output bank_wdata       1.979  u_part3/bank_wdata[21]
+    PORT output bank_we          2.362  u_part3/bank_we
+    PORT output cfg_ack          4.733  u_part3/cfg_ack
+    PORT output cfg_rdata        5.711  u_part3/cfg_rdata[10]
+    PORT output rx0_ready        1.999  u_part0/rx0_ready
+    PORT output rx1_ready        2.227  u_part2/rx1_ready
+    PORT output test_scan_out    7.365  u_part3/test_scan_out[1]
+
+The derivation from T4's wire delay (0.70 ns a mm) had given 4.3 ns for the
+shared inputs and 3.6 ns for ``cfg_ack`` and ``cfg_rdata``, and the plan's
+2.0 ns for the streams and the bank bus; the routes as built are slower.
+``cfg_addr[6]`` leaves ``u_config`` at 5.313 ns and reaches ``u_part3`` at
+9.855 ns through nine sg13g2_buf_2 and buf_4 stages of 0.37 to 0.63 ns, since
+the top's repair leaves a path alone while it meets timing against the
+partition's views (this one by +2.081 ns). The budgets of c8b4d06 add about
+0.3 ns to each figure: 2.6, 5.6, 6.0 and 7.6 ns.
+
+On the partition's global-route database the same change moves the worst
+input slack from ``house_sample`` (+0.817 ns at 4.3 ns) to -0.48 ns at 5.6 ns:
+``house_pulse`` sits far from the pin behind an sg13g2_nor2b_1 and an
+sg13g2_buf_1 with 0.10 and 0.15 pF of wire, 2.5 ns from the pin. The partition's ECO
+rounds, which read the new budgets, are to repair it. The scan outputs keep
++0.12 ns at 7.6 ns, ``cfg_rdata`` +0.6 ns at 6.0 ns.
+
+Not yet run or read
+-------------------
+
+The partition's ECO rounds onwards, the top's routing onwards, the sign-off
+of all four configurations, the own checks (flat timing with its port
+figures among them) and the port figures on the final top with extracted
+parasitics.

@@ -33,12 +33,89 @@ cells in the picture.*
 
 ## Status
 
-Release 1.2 (commit 5dea178, tag `release-1.2`, recording build C11 of
-commit 80538e3) is the current release: one `make signoff` from a clean checkout, in one piece,
-in which both levels and the late ECO's partition sign off and every own
-check passes. Releases 1.1 and 1.0 are kept below as history.
+The design on main is **not signed off**. Since release 1.2 (commit
+5dea178, build C11, the last release that signed off) main carries three
+repairs of the RTL and the partition's constraints, and two changes of the
+partition's flow that they called for. Their layout is build C12, which was
+still running when this was written (below). Until C12's sign-off passes at
+every level, release 1.2 stays the signed-off design, and its figures
+further down are release 1.2's.
+
+### Changes since release 1.2
+
+* The rate tracker commits a due head entry in the step that locks its
+  group (adc3ec4). A group that locked on an entry already due kept it one
+  more period, and the line after the barred line could then bring a sixth
+  entry, which was dropped. The Design plan (Pending depth) derives the
+  five entries for lock-up as well as for steady state. Case `lock_burst`
+  fails on the old tracker.
+* While the rest of a slipped sample is flushed, the formatter judges
+  overruns against the slip target (1fc3ce5), so a target overwritten
+  before the flush ends slips again. Case `slip_twice` fails on the old
+  formatter.
+* The partition's port budgets are the top's side of each port as built,
+  at the farthest of the four partitions, with about 0.3 ns to spare
+  (c8b4d06): 2.6 ns for the streams and the bank bus, 5.6 ns for the shared
+  reset, house, configuration and scan inputs, 6.0 ns for `cfg_ack` and
+  `cfg_rdata`, 7.6 ns for the scan outputs, 13.2 ns in `shift` (Design
+  plan, Wires and port budgets). `make report-part-ports` gives the
+  figures.
+* Each partition scan chain ends on an ungated register beside its
+  scan-out pin (5629a80), since the 7.6 ns budget leaves the partition
+  about 0.8 ns to the pin.
+* The partition's routing takes the top's antenna steps, repair at a 10%
+  margin and diodes by cumulative ratio (ef45359).
+* The top's locked limits now list the named port entries ahead of the
+  `func` catch-all, so the west and east ports are held to 4.3 and 4.7 ns,
+  and the partition's configurations order theirs the same way. CI runs
+  the top's coverage, and runs its bench lane beside its flow lane.
+* The documents were corrected where the design contradicted them (reset
+  and clearing, markers, register write timing, the decoder's words, the
+  partition grid and others).
+
+### Build C12 (in progress)
+
+`make -j2 NUM_CORES=6 signoff` in a fresh clone with the lock beside it,
+started at 09:01:47 at 5629a80. Stages that had not started yet took later
+commits from main, which changed only their scripts and constraints: the
+flat timing check's port figures (dd1a8e7, ea43208), the partition's
+antenna steps (ef45359, before its detailed routing) and the derived port
+budgets (c8b4d06, before its ECO rounds). Its partition was synthesized,
+placed and clocked with the budgets derived first from a planned wire
+delay (1ff30db); a build from a clean checkout of main would use the
+derived ones from the start. The machine of this build ran every stage
+about three times slower than that of C11 (partition placement 474 s
+against 150 s, clock tree 1,440 s against 479 s), so C12 could not finish
+within this session. `runs/c12_layout_build.rst` records the stages
+reached and their figures.
+
+### What is open
+
+Each of these stands in `signoff/pending` with its figure, cause and the
+attempts made:
+
+* The sign-off of build C12 at every level, with the own checks and the
+  late ECO's levels on it.
+* The late ECO's top (`signoff/audio_shuffle_eco.toml`) is **SIGNOFF
+  OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
+  refuses the ECO top's database as start, since it is a byte copy of the
+  frozen top's, and it reads a DEF start's core from its rows. It was
+  tried again in C10 and in C11 with signoff 1.6d, with the same result;
+  the other 31 checks of the ECO top passed, `lock` among them.
+  `make eco-top-same` stands in for that item. Because of this row
+  `make signoff` exits non-zero even when everything else passes.
+* Aims of the design plan that are not met: partition register skew
+  0.422 ns against 0.30 ns (project script on C11; sign-off 0.439 ns), the
+  partition's size (39,757 logic cells against 17,000 planned), and its
+  utilization: 53.2% on the database that enters placement against the
+  specification's 53% at the start (C11 and C12), 59.8% routed (C11).
 
 ### Release 1.2 (build C11)
+
+Release 1.2 is commit 5dea178 (tag `release-1.2`), recording build C11 of
+commit 80538e3: one `make signoff` from a clean checkout, in one piece,
+in which both levels and the late ECO's partition sign off and every own
+check passes.
 
 Run A1 found that the top's GDS of C8 breaks the kit's antenna limit of
 200 at nine gates once a protection diode counts on a layer only where
@@ -93,27 +170,6 @@ equals C8's. The partition, RTL, constraints and late ECO are release
 
 Because of the ECO top's `tool:` row, `make signoff` exits non-zero even
 though everything else passed.
-
-What is open (each in `signoff/pending` with its figure, cause and the
-attempts made):
-
-* The late ECO's top (`signoff/audio_shuffle_eco.toml`) is **SIGNOFF
-  OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
-  refuses the ECO top's database as start, since it is a byte copy of the
-  frozen top's, and it reads a DEF start's core from its rows. It was
-  tried again in C10 and in C11 with signoff 1.6d, with the same result;
-  the other 31 checks of the ECO top passed, `lock` among them.
-  `make eco-top-same` stands in for that item and passed. Because of this
-  row `make signoff` exits non-zero even when everything else passes.
-* A weakness, not a failure: the partition's highest gate reads 199.9 in
-  the strict deck against 200. The partition's flow has no cumulative
-  antenna step; its layout is frozen, so it was not built again, but a
-  partition built again should run `car_diodes.tcl` as the top does.
-* Aims of the design plan that are not met: partition register skew
-  0.422 ns against 0.30 ns (project script; sign-off 0.439 ns), the
-  partition's size (39,757 logic cells against 17,000 planned), and its
-  utilization: 53.2% on the database that enters placement against the
-  specification's 53% at the start, 59.8% routed.
 
 The RTL is the frozen one of 70232d2 with five changes. Each change took
 its reason from a sign-off report, and the bench, coverage and mutants
@@ -171,95 +227,18 @@ passed in C11.
 
 Run names refer to `runs/index.rst`, which names the commit of each run.
 
-### Release 1.1 (build C8)
+### Earlier releases
 
-Release 1.1 is commit 387d89f (tag `release-1.1`), which records build C8:
-`make -j2 NUM_CORES=6 signoff` in a fresh clone of 4741200, in one piece
-in 4 h 25 min (`runs/c8_release_build.rst`). `audio_part` (29 checks;
-`lock` not applicable, since the clone had no lock beside it),
-`audio_shuffle` (30 checks; setup +0.076 ns, hold +0.110 ns, register skew
-0.403 ns, IR drop 0.078%, 156.4 mW) and the ECO partition signed off
-**SIGNOFF PASS**; the ECO top was OPEN on its `tool:` row alone; every own
-check in C8's list passed. The strict antenna check, added after C8 (run
-A1), fails on C8's top GDS at the kit's limit of 200: 18 gate shapes on
-nine gates, worst 251.2. C8's layout of the top is what release 1.2 replaces.
+* Release 1.1 is commit 387d89f (tag `release-1.1`), recording build C8 of
+  4741200 (`runs/c8_release_build.rst`): both levels and the ECO partition
+  signed off, the ECO top open on its `tool:` row alone. The strict
+  antenna check, added after it, fails on its top GDS (run A1).
+* Release 1.0 is commit a91d9b6 (tag `release-1.0`), recording build C2
+  (`runs/c2_clean_build.rst`): the partition and the ECO partition signed
+  off, the top missed setup by 0.340 ns.
 
-### Release 1.0 (build C2)
-
-Release 1.0 is commit a91d9b6 (tag `release-1.0`), which records build C2:
-`make -j2 NUM_CORES=6 signoff` from a clean checkout, started at c469d93
-and restarted at 2245f6e, so it did not run in one piece
-(`runs/c2_clean_build.rst`). `audio_part` and the ECO partition signed off
-**SIGNOFF PASS**. The top was **SIGNOFF OPEN** on `slack`: it missed setup
-by 0.340 ns on the scan input `test_scan_in[18]` and by 0.075 and 0.001 ns
-on two formatter registers fed by `clear_done`. The ECO top was OPEN on the
-same `slack` and on the `tool:` row of `frozen`. Flat timing failed at
--0.626 ns on the same scan-input path. The changes below closed these
-misses.
-
-### After release 1.0
-
-The RTL changed twice more, each time with its reason from a sign-off
-report, and the bench, coverage and mutants passed again (same four
-survivors):
-
-* f58af39: each partition scan chain starts on a scan head at the west pins,
-  and each formatter registers its own copy of `clear_done`. These close
-  C2's three top misses (runs T5 and C3).
-* 970122d: the crossbar registers the slot table's requests, so a table read
-  answers one cycle later. C3 missed setup on that path by 0.072 ns (run
-  C3), and T7 by 0.081 ns. Run T8 builds it on C3's partition and misses
-  by 0.015 ns on one endpoint, the local request register's fanout, with
-  its register skew at 1.179 ns.
-* a90ea9e: each crossbar output registers its own decoded table request.
-  Run T9 no longer shows the table paths among its worst.
-* 1a8ebf3: each bank arbiter picks a one-hot winner from a mask of the
-  outputs after its last winner and sends the address through an AND-OR.
-  T9 missed setup by 0.066 ns at `u_bank3`'s read address, after 5.4 ns in
-  the old arbiter's index arithmetic and 2.2 mm of repeaters. A bounded
-  equivalence run of the old and new arbiter found no difference.
-
-The flow changed in the partition's leaf balance and memory taps (e634d43,
-run P7) and in the top's tree (c0f590c, runs T6 and T7). The tree builder
-moved a trunk tap 513 um in T8, which made its register skew 1.179 ns. The
-taps and gates are now held while it runs (a90ea9e), and T9 reads 0.449 ns
-register skew and 0.273 ns port skew, with the clocks check passed. The
-ECO loop keeps its best round when a round stops on a resizer error
-(102ac1d). The late ECO places its cells where their pins have free Metal2
-tracks (596b49a), and its replay on C3's partition routes only its own six
-nets again (run E2). Holding the bank arbiters beside their banks
-(e7de275, run T10) left 928 global-route overflows and was reverted.
-
-Build C6 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
-61e71e8, which carries all of the above. Its partition equals C3's stage
-by stage and signs off **SIGNOFF PASS** again. Its top passes 28 checks,
-DRC (4,294 s) and LVS among them, with setup +0.076 ns, hold +0.110 ns,
-register skew 0.403 ns and port skew 0.154 ns. It fails only `slack`,
-because the checkout still held the pending row of the old miss and
-nothing failed under it, and `record`, because the checkout still held
-T4's figures. Both are answered at 37c85dc: the row is gone and the top's
-figures were recorded from C6's own databases. The own checks fail on
-flat timing alone, at -0.212 ns on a top path that the sign-off times at
-+0.076 ns. The check had read the kit's later standard-cell Liberty where
-the flow and the sign-off read the platform's; with the platform's it
-passes on C6's databases (16e8b4c). The ECO levels of C6 pass every check
-but those that read the same stale rows and figures, and `levels`, which
-follows them; the run took 4 h 19 min in one piece. C6's record is
-`runs/c6_clean_build.rst`. Build C8, at 4741200, is the next build from a
-clean checkout. It passed both levels and is release 1.1 (above).
-
-Build C3 is `make -j2 NUM_CORES=6 signoff` from a clean checkout of
-e634d43. It ran in one piece in 4 h 56 min. Its partition signs off
-**SIGNOFF PASS** (29 checks, `record` against C2's figures included; setup
-+0.065 ns, hold +0.027 ns). Its top passes 28 checks, DRC with every deck
-and LVS among them, with `slack` open at -0.072 ns on the crossbar's table
-read and `record` failed, because the top's setup slack moved by more than
-2% of the period from the recorded figure. The ECO partition passes every
-check but its own goal of at most 10 nets routed again (13), so the ECO
-top fails `levels` as well as `record`. The own checks fail on flat timing
-alone (-0.223 ns). C3 carries neither the top tree of c0f590c nor the
-crossbar change, so the next build from a clean checkout is the one that
-can close both levels. C3's record is `runs/c3_clean_build.rst`.
+The run table (`runs/index.rst`) and the records name the commit of every
+run between them, and the commit messages give each change's reason.
 
 ## Layout of the repository
 
@@ -300,7 +279,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` passed all eight steps in a fresh clone at commit 1587ab3 with an empty HOME, in 917 s on four threads with the machine otherwise idle. It passed again at commit 1656c94 (with the scan heads, local `clear_done` and the crossbar's registered table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 1,358 s at lowered priority beside other runs. It passed at commit 691c555 (with the one-hot bank arbiter and the per-output table requests), in a fresh clone with an empty HOME, 8 of 8 steps in 889 s at lowered priority beside a clean build. It passed at commit b368a25 (with the antenna fixes and the new own checks), in a fresh clone with an empty HOME, 8 of 8 steps in 928 s with the machine otherwise idle. It passed at commit 5dea178 (release 1.2), in a fresh clone with an empty HOME, 8 of 8 steps in 1,024 s with the machine otherwise idle.
+`make ci` runs the model tests and the case check first, then the bench lane (bench, coverage and mutants of both levels) beside the flow lane (the partition's placement, its floorplan check and the early sign-off of both levels), and prints each step's output and time at the end. It passed all eight steps at commit 4ceb2a8 in a fresh clone with an empty HOME, in 2,802 s at lowered priority beside the two routing stages of build C12; the bench lane took 2,480 s and the flow lane 2,759 s. With the steps in series and without the top's coverage it had passed at 5dea178 in 1,024 s with the machine otherwise idle.
 
 `make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
 checkout and runs the sign-off command on the four configurations in series
