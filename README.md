@@ -67,7 +67,9 @@ further down are release 1.2's.
   margin and diodes by cumulative ratio (ef45359).
 * The top's locked limits now list the named port entries ahead of the
   `func` catch-all, so the west and east ports are held to 4.3 and 4.7 ns,
-  and the partition's configurations order theirs the same way. CI runs
+  and the partition's configurations order theirs the same way. The early
+  sign-off of both levels in CI at 4ceb2a8 passed `lock` and `sdc` with
+  them (input and output delays at three corners in both modes). CI runs
   the top's coverage, and runs its bench lane beside its flow lane.
 * The documents were corrected where the design contradicted them (reset
   and clearing, markers, register write timing, the decoder's words, the
