@@ -24,18 +24,18 @@ set_load 0.020 [all_outputs]
 # Port budgets
 #
 # Taken from the routes of the top as built: the top's side of each port at
-# the farthest of the four partitions, measured after the top's global route
-# of build C12 with placement-estimated wires (make report-part-ports on that
-# database), slow corner with OCV, counted from the mean register clock
-# arrival, with about 0.3 ns to spare:
+# the farthest of the four partitions on the routed top of build C12 (make
+# report-part-ports on its detailed-route database with extracted wires),
+# slow corner with OCV, counted from the mean register clock arrival, with
+# 0.14 to 0.30 ns to spare:
 #
-#   rxK_data, rxK_valid                   1.91 ns   2.6 ns
-#   rxK_ready, bank_we, bank_addr,        2.36 ns   2.6 ns
+#   rxK_data, rxK_valid                   1.91 ns   2.9 ns
+#   rxK_ready, bank_we, bank_addr,        2.65 ns   2.9 ns
 #   bank_wdata
-#   rst_n, house_*, cfg_* inputs,         5.28 ns   5.6 ns
+#   rst_n, house_*, cfg_* inputs,         5.61 ns   5.9 ns
 #   test_scan_in                                    (cfg_addr to u_part3)
-#   cfg_ack, cfg_rdata                    5.71 ns   6.0 ns
-#   test_scan_out                         7.37 ns   7.6 ns
+#   cfg_ack, cfg_rdata                    6.10 ns   6.4 ns
+#   test_scan_out                         7.46 ns   7.6 ns
 #
 # One top register drives the reset, house and configuration inputs of all
 # four partitions from the ends of the strip (reset_sync and config_decoder
@@ -48,15 +48,15 @@ set outside [at_mean_arrival clk]
 
 set stream_inputs [get_ports {rx0_data[*] rx0_valid rx1_data[*] rx1_valid}]
 set stream_outputs [get_ports {rx0_ready rx1_ready bank_we bank_addr[*] bank_wdata[*]}]
-set_input_delay {*}$outside -max 2.6 $stream_inputs
+set_input_delay {*}$outside -max 2.9 $stream_inputs
 set_input_delay {*}$outside -min 0.0 $stream_inputs
-set_output_delay {*}$outside -max 2.6 $stream_outputs
+set_output_delay {*}$outside -max 2.9 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 set shared_inputs [get_ports {rst_n house_sample house_slot[*] cfg_req cfg_we cfg_addr[*] cfg_wdata[*] test_scan_in[*]}]
-set_input_delay {*}$outside -max 5.6 $shared_inputs
+set_input_delay {*}$outside -max 5.9 $shared_inputs
 set_input_delay {*}$outside -min 0.0 $shared_inputs
-set_output_delay {*}$outside -max 6.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$outside -max 6.4 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 set_input_delay {*}$outside -max 7.6 [get_ports test_scan_en]

@@ -31,29 +31,29 @@ max = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 5.6]
+input_ns = [0.0, 5.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "house_*"
 modes = ["func"]
-input_ns = [0.0, 5.6]
+input_ns = [0.0, 5.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 5.6]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 5.9]
+output_ns = [0.0, 6.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "test_scan_*"
 modes = ["func"]
-input_ns = [0.0, 5.6]
+input_ns = [0.0, 5.9]
 output_ns = [0.0, 7.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -61,8 +61,8 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
