@@ -371,20 +371,20 @@ and its sign-off configuration holds the SDC to them.
      - output delay, ns
    * - ``rxK_data``, ``rxK_valid``
      - func
-     - 2.6
+     - 2.9
      - -
    * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
      - func
      - -
-     - 2.6
+     - 2.9
    * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``test_scan_in``
      - func
-     - 5.6
+     - 5.9
      - -
    * - ``cfg_ack``, ``cfg_rdata``
      - func
      - -
-     - 6.0
+     - 6.4
    * - ``test_scan_en``
      - func
      - 7.6
@@ -399,7 +399,7 @@ and its sign-off configuration holds the SDC to them.
      - 13.2
 
 The budgets are the top's side of each port as built, at the farthest of the
-four partitions, with about 0.3 ns to spare, so they hold in all four
+four partitions, with 0.14 to 0.30 ns to spare, so they hold in all four
 placements. The reset, house and configuration signals come from one top
 register for all four partitions (``reset_sync`` and ``config_decoder`` at the
 west end, ``house_sync`` at the east end), and ``config_decoder`` captures every

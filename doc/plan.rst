@@ -766,13 +766,13 @@ report-part-ports`` times the top with the partitions' views and lists, for
 each partition port, the top's side at the farthest of the four partitions:
 for an input, the latest arrival at the pin after the mean register clock
 arrival, and for an output, how long before the next edge (less the 0.26 ns
-uncertainty) it must arrive. The budgets below add about 0.3 ns to the figures
-of build C12 after the top's global route (wires estimated from placement).
-The routes are slower than a planned buffered wire, because the top's repair
-leaves a route alone while its path meets timing against the partition's
-views, and these paths do (the partition's own side is short). For example,
-``cfg_addr[6]`` takes nine buffer stages of 0.4 to 0.6 ns from the west end to
-``u_part3``.
+uncertainty) it must arrive. The budgets below add 0.14 to 0.30 ns to the
+figures of build C12's routed top, with extracted wires, before its ECO
+rounds. The routes are slower than a planned buffered wire, because the top's
+repair leaves a route alone while its path meets timing against the
+partition's views, and these paths do (the partition's own side is short).
+For example, ``cfg_addr[6]`` takes nine buffer stages of 0.4 to 0.6 ns from
+the west end to ``u_part3``.
 
 .. list-table::
    :header-rows: 1
@@ -783,18 +783,18 @@ views, and these paths do (the partition's own side is short). For example,
      - budget
    * - ``rxK_data``, ``rxK_valid``
      - 1.91 ns
-     - 2.6 ns
+     - 2.9 ns
    * - ``rxK_ready``, ``bank_we``, ``bank_addr``, ``bank_wdata``
-     - 2.36 ns
-     - 2.6 ns
+     - 2.65 ns
+     - 2.9 ns
    * - ``rst_n``, ``house_sample``, ``house_slot``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``test_scan_in``
-     - 5.28 ns
-     - 5.6 ns
+     - 5.61 ns
+     - 5.9 ns
    * - ``cfg_ack``, ``cfg_rdata``
-     - 5.71 ns
-     - 6.0 ns
+     - 6.10 ns
+     - 6.4 ns
    * - ``test_scan_out``
-     - 7.37 ns
+     - 7.46 ns
      - 7.6 ns
    * - ``test_scan_en``
      - not timed

@@ -16,13 +16,18 @@ dd1a8e7    flat timing lists the partition port figures the own checks
 ef45359    partition antenna steps (10% margin, diodes  the partition's detailed
            by cumulative ratio)                         routing
 ea43208    ``make report-part-ports``                   the own checks
-c8b4d06    partition port budgets from the top as built the partition's ECO rounds
+c8b4d06    partition port budgets from the top's global the partition's ECO rounds
+           route
+7fa6a42    the same from the top's detailed route       the partition's first ECO
+                                                        round's extraction
 ========== ============================================ ===========================
 
-So the partition was synthesized, placed and clocked against the budgets of
-1ff30db (2.0, 4.3, 3.6 and 7.45 ns, derived from a planned wire delay) and
-repaired and signed off against those of c8b4d06 (2.6, 5.6, 6.0 and 7.6 ns). A
-build from a clean checkout of main uses the second set from the start.
+So the partition was synthesized, placed, clocked and routed against the
+budgets of 1ff30db (2.0, 4.3, 3.6 and 7.45 ns, derived from a planned wire
+delay), its first ECO round repaired against those of c8b4d06 (2.6, 5.6, 6.0
+and 7.6 ns), and the later stages and its sign-off use those of 7fa6a42 (2.9,
+5.9, 6.4 and 7.6 ns). A build from a clean checkout of main uses the last set
+from the start.
 
 Result so far: the run was still going at the end of the session. Every stage
 took about three times as long as in C11: partition placement 474 s (C11
@@ -113,21 +118,65 @@ implementation views), the worst of the four partitions for each port::
     PORT output rx1_ready        2.227  u_part2/rx1_ready
     PORT output test_scan_out    7.365  u_part3/test_scan_out[1]
 
+The same report on the top's detailed-route database, with the nominal SPEF
+of ``extract_parasitics`` scaled by 1.12 for the slow corner as the flow's
+``write_corner_spefs`` does, and the partitions' implementation views::
+
+    wires: SPEF /tmp/topx/route_slow.spef; mean register clock arrival 4.719 ns
+    PORT input  cfg_addr         5.611  u_part3/cfg_addr[6]
+    PORT input  cfg_req          2.288  u_part2/cfg_req
+    PORT input  cfg_wdata        4.779  u_part3/cfg_wdata[0]
+    PORT input  cfg_we           4.666  u_part3/cfg_we
+    PORT input  house_sample     4.232  u_part0/house_sample
+    PORT input  house_slot       4.730  u_part0/house_slot[1]
+    PORT input  rst_n            5.004  u_part3/rst_n
+    PORT input  rx0_data         1.422  u_part0/rx0_data[6]
+    PORT input  rx0_valid        1.782  u_part0/rx0_valid
+    PORT input  rx1_data         1.390  u_part0/rx1_data[0]
+    PORT input  rx1_valid        1.905  u_part0/rx1_valid
+    PORT input  test_scan_in     4.411  u_part3/test_scan_in[3]
+    PORT output bank_addr        2.547  u_part3/bank_addr[6]
+    PORT output bank_wdata       2.137  u_part2/bank_wdata[24]
+    PORT output bank_we          2.648  u_part2/bank_we
+    PORT output cfg_ack          5.042  u_part3/cfg_ack
+    PORT output cfg_rdata        6.102  u_part3/cfg_rdata[0]
+    PORT output rx0_ready        1.920  u_part0/rx0_ready
+    PORT output rx1_ready        2.374  u_part2/rx1_ready
+    PORT output test_scan_out    7.456  u_part3/test_scan_out[2]
+
+The routed wires added 0.3 to 0.4 ns to the long routes, so three classes
+passed the budgets of c8b4d06 by 0.011 ns (``cfg_addr``), 0.048 ns
+(``bank_we``) and 0.102 ns (``cfg_rdata``). 7fa6a42 sets 2.9, 5.9 and 6.4 ns
+and keeps 7.6 ns for the scan outputs, 0.14 to 0.30 ns over these figures.
+
+=========================== ========= ============ ========= ========= =========
+port class                  1ff30db   C12 global   c8b4d06   C12       7fa6a42
+                            budget    route        budget    routed    budget
+=========================== ========= ============ ========= ========= =========
+rx inputs                   2.0       1.905        2.6       1.905     2.9
+rx ready, bank outputs      2.0       2.362        2.6       2.648     2.9
+shared inputs, scan in      4.3       5.283        5.6       5.611     5.9
+cfg_ack, cfg_rdata          3.6       5.711        6.0       6.102     6.4
+test_scan_out               7.45      7.365        7.6       7.456     7.6
+=========================== ========= ============ ========= ========= =========
+
 The derivation from T4's wire delay (0.70 ns a mm) had given 4.3 ns for the
 shared inputs and 3.6 ns for ``cfg_ack`` and ``cfg_rdata``, and the plan's
 2.0 ns for the streams and the bank bus; the routes as built are slower.
 ``cfg_addr[6]`` leaves ``u_config`` at 5.313 ns and reaches ``u_part3`` at
 9.855 ns through nine sg13g2_buf_2 and buf_4 stages of 0.37 to 0.63 ns, since
 the top's repair leaves a path alone while it meets timing against the
-partition's views (this one by +2.081 ns). The budgets of c8b4d06 add about
-0.3 ns to each figure: 2.6, 5.6, 6.0 and 7.6 ns.
+partition's views (this one by +2.081 ns at the global route).
 
-On the partition's global-route database the same change moves the worst
-input slack from ``house_sample`` (+0.817 ns at 4.3 ns) to -0.48 ns at 5.6 ns:
+On the partition's global-route database the budgets of c8b4d06 move the
+worst input slack from ``house_sample`` (+0.817 ns at 4.3 ns) to -0.48 ns:
 ``house_pulse`` sits far from the pin behind an sg13g2_nor2b_1 and an
-sg13g2_buf_1 with 0.10 and 0.15 pF of wire, 2.5 ns from the pin. The partition's ECO
-rounds, which read the new budgets, are to repair it. The scan outputs keep
-+0.12 ns at 7.6 ns, ``cfg_rdata`` +0.6 ns at 6.0 ns.
+sg13g2_buf_1 with 0.10 and 0.15 pF of wire, 2.5 ns from the pin. The
+partition's ECO rounds, which read the new budgets, are to repair it; its
+first extraction read that endpoint alone failing, at -0.220 ns, and the
+first round's repair left it at +0.125 ns against 5.6 ns, so -0.175 ns
+against 7fa6a42's 5.9 ns for the later rounds to repair. On that database the scan outputs kept
++0.12 ns at 7.6 ns, and ``cfg_rdata`` +0.6 ns at 6.0 ns, +0.2 ns at 6.4 ns.
 
 Not yet run or read
 -------------------

@@ -54,12 +54,12 @@ further down are release 1.2's.
   before the flush ends slips again. Case `slip_twice` fails on the old
   formatter.
 * The partition's port budgets are the top's side of each port as built,
-  at the farthest of the four partitions, with about 0.3 ns to spare
-  (c8b4d06): 2.6 ns for the streams and the bank bus, 5.6 ns for the shared
-  reset, house, configuration and scan inputs, 6.0 ns for `cfg_ack` and
-  `cfg_rdata`, 7.6 ns for the scan outputs, 13.2 ns in `shift` (Design
-  plan, Wires and port budgets). `make report-part-ports` gives the
-  figures.
+  at the farthest of the four partitions, with 0.14 to 0.30 ns to spare
+  (c8b4d06 and 7fa6a42): 2.9 ns for the streams and the bank bus, 5.9 ns
+  for the shared reset, house, configuration and scan inputs, 6.4 ns for
+  `cfg_ack` and `cfg_rdata`, 7.6 ns for the scan outputs, 13.2 ns in
+  `shift` (Design plan, Wires and port budgets). `make report-part-ports`
+  gives the figures.
 * Each partition scan chain ends on an ungated register beside its
   scan-out pin (5629a80), since the 7.6 ns budget leaves the partition
   about 0.8 ns to the pin.
