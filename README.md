@@ -91,6 +91,13 @@ against 150 s, clock tree 1,440 s against 479 s), so C12 could not finish
 within this session. `runs/c12_layout_build.rst` records the stages
 reached and their figures.
 
+Because C12's partition took three sets of budgets on its way, its layout
+is not what a clean build of main gives. Build C13, `make -j2 NUM_CORES=6
+signoff` in a fresh clone of 10712fc with the lock beside it, started at
+12:35:57 at lowered priority beside C12, so that its early stages are done
+when it is resumed (below, Resuming a stopped `make signoff`). Its record
+is to follow.
+
 ### What is open
 
 Each of these stands in `signoff/pending` with its figure, cause and the
