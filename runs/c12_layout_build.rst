@@ -82,6 +82,20 @@ detailed route        7,594 s        running        partition: 0 violations, 0 a
                                                     violations
 ===================== ============== ============== ==================================
 
+The partition's ECO rounds, from the run's log (extracted parasitics, slow
+and fast; round 0 and round 1's repair against c8b4d06's budgets, the rest
+against 7fa6a42's)::
+
+    eco-part round 0: setup WNS -0.220 ns, TNS -0.220 ns, hold WNS 0.026 ns, 24 electrical misses, 1 setup and 0 hold endpoints failing
+    eco-part 1 done in 1706 s
+    eco-part round 1: setup WNS -0.390 ns, TNS -0.390 ns, hold WNS 0.042 ns, 6 electrical misses, 1 setup and 0 hold endpoints failing
+    eco-part 2 done in 2099 s
+    eco-part round 2: setup WNS 0.212 ns, TNS 0.000 ns, hold WNS 0.041 ns, 5 electrical misses, 0 setup and 0 hold endpoints failing
+
+The one failing endpoint of rounds 0 and 1 is ``house_pulse``, behind
+``house_sample``; round 1's figure is against 5.9 ns, round 0's against
+5.6 ns. After round 2 no endpoint fails.
+
 The partition's antenna steps added 69, 16 and 1 diodes at a 10% margin and
 then 38 and 4 diodes beside gates whose cumulative ratio stood at 180 to 197
 of 200 in the router (``reports/route_0_car.txt``, ``route_1_car.txt``), for
