@@ -78,8 +78,10 @@ clock tree            1,440 s        691 s          WNS +0.047 / +0.126 ns, hold
                                                     +0.073 / +0.077 ns
 global route          907 s          588 s          no overflow at either level; WNS
                                                     +0.008 / +0.240 ns
-detailed route        7,594 s        running        partition: 0 violations, 0 antenna
-                                                    violations
+detailed route        7,594 s        7,106 s        0 violations at both levels, 0
+                                                    antenna violations at the partition
+ECO rounds, fanout,   about 2 h 10   waiting for    partition +0.213 / +0.022 ns, no
+drive                 min            the partition  electrical miss (extracted)
 ===================== ============== ============== ==================================
 
 The partition's ECO rounds, from the run's log (extracted parasitics, slow
@@ -94,7 +96,14 @@ against 7fa6a42's)::
 
 The one failing endpoint of rounds 0 and 1 is ``house_pulse``, behind
 ``house_sample``; round 1's figure is against 5.9 ns, round 0's against
-5.6 ns. After round 2 no endpoint fails.
+5.6 ns. After round 2 no endpoint fails. Round 3 gained nothing and round 2's
+database was kept. The fanout step (1,589 s) and the drive step (122 s)
+followed, and the extraction before the extra round read::
+
+    wns_slow_ns 0.213   whs_fast_ns 0.022   electrical_violations 0
+    setup_violations 0   hold_violations 0
+
+so the extra round had nothing to repair.
 
 The partition's antenna steps added 69, 16 and 1 diodes at a 10% margin and
 then 38 and 4 diodes beside gates whose cumulative ratio stood at 180 to 197
