@@ -81,7 +81,7 @@ global route          907 s          588 s          no overflow at either level;
 detailed route        7,594 s        7,106 s        0 violations at both levels, 0
                                                     antenna violations at the partition
 ECO rounds, fanout,   about 2 h 10   waiting for    partition +0.213 / +0.022 ns, no
-drive                 min            the partition  electrical miss (extracted)
+drive, final          min            the partition  electrical miss (extracted)
 ===================== ============== ============== ==================================
 
 The partition's ECO rounds, from the run's log (extracted parasitics, slow
@@ -103,7 +103,16 @@ followed, and the extraction before the extra round read::
     wns_slow_ns 0.213   whs_fast_ns 0.022   electrical_violations 0
     setup_violations 0   hold_violations 0
 
-so the extra round had nothing to repair.
+so the extra round had nothing to repair. The final stage put two more
+diodes beside gates at 190.4 and 185.0 of 200 (``reports/final_0_car.txt``)
+and left no antenna violation; its timing on the extracted final database
+(``reports/final_timing.txt``)::
+
+    wns_slow_ns 0.213   tns_slow_ns 0.000   whs_fast_ns 0.022   whs_slow_ns 0.166
+
+The flow's own electrical report lists ``fanout23964/X`` at 9 loads against 8,
+one of them a diode of that step; the sign-off counts fanout without antenna
+diodes.
 
 The partition's antenna steps added 69, 16 and 1 diodes at a 10% margin and
 then 38 and 4 diodes beside gates whose cumulative ratio stood at 180 to 197
