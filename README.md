@@ -88,8 +88,11 @@ delay (1ff30db); a build from a clean checkout of main would use the
 derived ones from the start. The machine of this build ran every stage
 about three times slower than that of C11 (partition placement 474 s
 against 150 s, clock tree 1,440 s against 479 s), so C12 could not finish
-within this session. `runs/c12_layout_build.rst` records the stages
-reached and their figures.
+within this session. Its partition reached its final database with
++0.213 ns setup and +0.022 ns hold by the flow's extracted timing, no
+electrical miss and no antenna violation, and its top was routed with no
+violation. `runs/c12_layout_build.rst` records the stages reached and their
+figures.
 
 Because C12's partition took three sets of budgets on its way, its layout
 is not what a clean build of main gives. Build C13, `make -j2 NUM_CORES=6
