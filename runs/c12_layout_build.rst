@@ -210,10 +210,40 @@ first round's repair left it at +0.125 ns against 5.6 ns, so -0.175 ns
 against 7fa6a42's 5.9 ns for the later rounds to repair. On that database the scan outputs kept
 +0.12 ns at 7.6 ns, and ``cfg_rdata`` +0.6 ns at 6.0 ns, +0.2 ns at 6.4 ns.
 
+The partition's timing at sign-off
+----------------------------------
+
+``signoff run signoff/audio_part.toml --only
+lock,sdc,constrained,exceptions,parasitics,corners,slack,clocks,electrical``
+with an ``--out`` of its own, on C12's final partition database with the
+budgets of 7fa6a42, beside the run's other stages::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 221 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  parasitics   3 of 3 items passed, 223 s
+    PASS  slack        30 of 30 items passed, 225 s
+    PASS  corners      12 of 12 items passed, 226 s
+    PASS  exceptions   3 of 3 items passed, 363 s
+    PASS  constrained  19 of 19 items passed, 364 s
+    PASS  clocks       10 of 10 items passed, 364 s
+    PASS  sdc          20 of 20 items passed, 364 s
+    figures: period_ns=8.695 setup_slack_ns=0.21191 hold_slack_ns=0.022222 timed_endpoints=37388 exceptions=2 excepted_endpoints=0
+    SIGNOFF PARTIAL audio_part (not signed off): 9 passed; not run: design, bench, ...
+
+The worst setup path is the derived budget's own, ``house_sample`` to
+``house_pulse`` (+0.212 ns at 5.9 ns). The scan outputs meet 7.6 ns by
++0.224 ns (``u_tracker/gen_state[2].saved_phi[32]`` to ``test_scan_out[0]``),
+hold is +0.022 ns at the fast corner on a scan path, register skew 0.413 ns
+and port skew 0.130 ns at the slow corner (C11: 0.439 and 0.099 ns). This is
+not the partition's sign-off: the checks of the RTL, bench, layout, DRC and
+LVS were not in this run.
+
 Not yet run or read
 -------------------
 
-The partition's ECO rounds onwards, the top's routing onwards, the sign-off
-of all four configurations, the own checks (flat timing with its port
+The top's ECO rounds onwards (its round 0 read -0.616 ns setup and -0.089 ns
+hold, extracted, as the top's round 0 does before its repair), the full
+sign-off of all four configurations, the own checks (flat timing with its port
 figures among them) and the port figures on the final top with extracted
 parasitics.

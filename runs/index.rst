@@ -121,6 +121,7 @@ C12   5629a80    audio_part     clock tree            +0.047    0.000     +0.073
 C12   5629a80    audio_part     global route          +0.008    0.000     +0.058     0        -     2.349
 C12   5629a80    audio_part     detailed route        -         -         -          -        0     2.349
 C12   5629a80    audio_part     ECO repair, extracted +0.213    0.000     +0.022     -        -     2.349
+C12   5629a80    audio_part     sign-off, timing only +0.212    0.000     +0.022     -        -     2.349
 C12   5629a80    audio_shuffle  clock tree            +0.126    0.000     +0.077     -        -     11.701
 C12   5629a80    audio_shuffle  global route          +0.240    0.000     +0.061     0        -     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============

@@ -90,8 +90,11 @@ about three times slower than that of C11 (partition placement 474 s
 against 150 s, clock tree 1,440 s against 479 s), so C12 could not finish
 within this session. Its partition reached its final database with
 +0.213 ns setup and +0.022 ns hold by the flow's extracted timing, no
-electrical miss and no antenna violation, and its top was routed with no
-violation. `runs/c12_layout_build.rst` records the stages reached and their
+electrical miss and no antenna violation. The sign-off's timing checks
+alone (`lock`, `sdc`, `slack`, `clocks`, `electrical` and the checks that
+go with them) passed on it with the derived budgets: setup +0.212 ns on
+`house_sample` at 5.9 ns, hold +0.022 ns, register skew 0.413 ns. Its top
+was routed with no violation and had begun its ECO rounds. `runs/c12_layout_build.rst` records the stages reached and their
 figures.
 
 Because C12's partition took three sets of budgets on its way, its layout
