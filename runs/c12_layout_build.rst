@@ -243,7 +243,7 @@ Not yet run or read
 -------------------
 
 The top's ECO rounds onwards (its round 0 read -0.616 ns setup and -0.089 ns
-hold, extracted, as the top's round 0 does before its repair), the full
+hold, extracted, before any repair; T5 read -1.565 ns there), the full
 sign-off of all four configurations, the own checks (flat timing with its port
 figures among them) and the port figures on the final top with extracted
 parasitics.
