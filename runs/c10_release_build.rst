@@ -2,7 +2,7 @@ C10: make signoff from a clean checkout of 65b0444 (the antenna fixes)
 =====================================================================
 
 ``make -j2 NUM_CORES=6 signoff`` in a fresh clone of 65b0444 with the lock
-beside it (``../shared/lock``, so that ``lock`` is judged), started at
+beside it (so that ``lock`` is judged), started at
 15:12:40 with an empty build folder. 65b0444 carries both antenna fixes:
 the bank-input diodes, the post-route margin and the Metal5 adjustment of
 run A2, and the diodes by cumulative ratio of run A3. The partition, the

@@ -2,7 +2,7 @@ C11: make signoff from a clean checkout of 80538e3, release 1.2
 ================================================================
 
 ``make -j2 NUM_CORES=6 signoff`` in a fresh clone of 80538e3 with the lock
-beside it (``../shared/lock``, so that ``lock`` is judged), started at
+beside it (so that ``lock`` is judged), started at
 20:15:55 with an empty build folder, alone on the machine. 80538e3 carries
 the flow of build C10 (65b0444: the antenna fixes of runs A2 and A3) and
 the strict antenna check's mended report path (3922e6b); the commits

@@ -1,8 +1,8 @@
 C12: the new layout for the tracker, formatter and port-budget repairs
 ======================================================================
 
-``make -j2 NUM_CORES=6 signoff`` in a fresh clone with the lock beside it
-(``../shared/lock``), started at 09:01:47 at 5629a80 with the synthesis,
+``make -j2 NUM_CORES=6 signoff`` in a fresh clone with the lock beside it,
+started at 09:01:47 at 5629a80 with the synthesis,
 floorplan and power grid of two earlier starts of the same run kept (their
 inputs were unchanged). It builds the RTL of adc3ec4 (rate tracker) and
 1fc3ce5 (formatter), so both levels and the late ECO's levels are laid out
