@@ -1,11 +1,12 @@
 # Checks run by continuous integration; each step is one command. The model
 # and the cases come first, since the second rewrites tests/cases. Then the
-# bench lane and the flow lane run side by side, each in order, with every
-# step's output kept in build/ci and printed at the end. The last line is the
-# count of steps that passed and failed.
+# bench lane (the four-state reset runs of both levels in Icarus, then the
+# bench) and the flow lane run side by side, each in order, with every step's
+# output kept in build/ci and printed at the end. The last line is the count
+# of steps that passed and failed.
 
 CI_FIRST := model-test cases-current
-CI_BENCH := bench-part bench-top
+CI_BENCH := four-state-part four-state-top bench-part bench-top
 CI_FLOW := flow-part check-part early-part early-top
 CI_STEPS := $(CI_FIRST) $(CI_BENCH) $(CI_FLOW)
 

@@ -135,7 +135,7 @@ module rate_tracker (
           // A fresh lock fetches its head entry again and commits what is
           // already due in the same step, so a due sample never waits a period
           if (!work_locked) begin
-            state <= (current_available && current_ok) ? FETCH : WRITE;
+            state <= track_state_t'((current_available && current_ok) ? FETCH : WRITE);
           end else begin
             state <= CLAMP;
           end

@@ -282,7 +282,7 @@ signed off.
 
 ## Building and testing
 
-    make ci                                   # the test command: model tests, cases, bench, coverage and mutants, flow to placement, early sign-off
+    make ci                                   # the test command: model tests, cases, four-state runs, bench, coverage and mutants, flow to placement, early sign-off
     make place-part                           # audio_part through placement
     make gds-part views-part                  # audio_part to GDS and its views
     make handoff                              # both levels, frozen and ECO, to GDS, LEF, Liberty by corner, netlist, SPEF and SDC
@@ -294,7 +294,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` runs the model tests and the case check first, then the bench lane (bench, coverage and mutants of both levels) beside the flow lane (the partition's placement, its floorplan check and the early sign-off of both levels), and prints each step's output and time at the end. It passed all eight steps at commit 4ceb2a8 in a fresh clone with an empty HOME, in 2,802 s at lowered priority beside the two routing stages of build C12; the bench lane took 2,480 s and the flow lane 2,759 s. With the steps in series and without the top's coverage it had passed at 5dea178 in 1,024 s with the machine otherwise idle.
+`make ci` runs the model tests and the case check first, then the bench lane (the four-state reset runs of both levels in Icarus, then bench, coverage and mutants of both levels) beside the flow lane (the partition's placement, its floorplan check and the early sign-off of both levels), and prints each step's output and time at the end. Before the four-state runs joined it, it passed all eight steps at commit 4ceb2a8 in a fresh clone with an empty HOME, in 2,802 s at lowered priority beside the two routing stages of build C12; the bench lane took 2,480 s and the flow lane 2,759 s. With the steps in series and without the top's coverage it had passed at 5dea178 in 1,024 s with the machine otherwise idle.
 
 `make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
 checkout and runs the sign-off command on the four configurations in series
