@@ -201,7 +201,8 @@ $(1)/6_3_eco.odb: $(1)/6_3_eco.inputs
 	  echo "eco-after-$(3): one more repair round for the endpoints failing after the drive repair"; \
 	fi
 
-$(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl FORCE
+$(1)/6_final.inputs: $(1)/6_3_eco.odb $(SCRIPTS)/setup.tcl $(SCRIPTS)/clock.tcl $(SCRIPTS)/parasitics.tcl $(SCRIPTS)/final.tcl \
+                       $(SCRIPTS)/reroute_nets.tcl $(wildcard flow/$(notdir $(1))/reroute_nets.txt) FORCE
 	$$(stamp)
 
 $(1)/6_final.odb: $(1)/6_final.inputs

@@ -32,6 +32,11 @@ if {$added > 0} {
   global_connect
   check_placement -verbose
 }
+# Nets that the sign-off's DRC faulted on an earlier build of this layout
+source flow/scripts/reroute_nets.tcl
+reroute_listed_nets flow/$design/reroute_nets.txt \
+  [list -output_drc $build/reports/final_reroute_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+
 check_antennas -report_file $build/reports/final_antennas.txt
 
 # The database and DEF are written before extraction, which drops the
