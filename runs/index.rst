@@ -124,6 +124,16 @@ C12   5629a80    audio_part     ECO repair, extracted +0.213    0.000     +0.022
 C12   5629a80    audio_part     sign-off, timing only +0.212    0.000     +0.022     -        -     2.349
 C12   5629a80    audio_shuffle  clock tree            +0.126    0.000     +0.077     -        -     11.701
 C12   5629a80    audio_shuffle  global route          +0.240    0.000     +0.061     0        -     11.701
+C13   10712fc    audio_part     detailed placement    +0.067    0.000     -0.220     -        -     2.349
+C13   10712fc    audio_part     clock tree            +0.011    0.000     +0.068     -        -     2.349
+C13   10712fc    audio_part     global route          +0.010    0.000     +0.062     0        -     2.349
+C13   10712fc    audio_part     detailed route        -         -         -          -        0     2.349
+C13   10712fc    audio_part     ECO repair, extracted +0.113    0.000     +0.033     -        -     2.349
+C13   10712fc    audio_part     sign-off: FAIL (DRC)  +0.113    0.000     +0.033     -        1     2.349
+C13   10712fc    audio_shuffle  detailed placement    +0.063    0.000     -0.247     -        -     11.701
+C13   10712fc    audio_shuffle  clock tree            +0.160    0.000     +0.084     -        -     11.701
+C13   10712fc    audio_shuffle  global route          +0.153    0.000     +0.063     0        -     11.701
+C13   10712fc    audio_shuffle  detailed route        -         -         -          -        0     11.701
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -225,3 +235,7 @@ Records:
   port-budget repairs, with chain ends at the scan-out pins and the partition's
   antenna steps; the stages it reached in its session and the top's side of
   the partition ports at its global route.
+* :doc:`c13_layout_build`: the new layout from a clean clone of 10712fc,
+  resumed after the machine stopped during detailed routing; the
+  partition's sign-off failure on one Metal2 notch and the net routed
+  again (32ecdd2); the tracker's cast for Icarus (5bf31bc); stage times.

@@ -1,0 +1,161 @@
+C13: the new layout from a clean clone, resumed after a stop
+============================================================
+
+``make -j2 NUM_CORES=6 signoff`` in a fresh clone of 10712fc with the lock
+beside it, started at 12:35:57 at lowered priority, beside C12. 10712fc
+carries every RTL, constraint and flow change of the tracker, formatter and
+port-budget repairs (the derived budgets of 7fa6a42 from synthesis on), so
+unlike C12 this layout is what a clean build gives. Every stage took about
+three times as long as on C11's machine.
+
+How the run went
+----------------
+
+1. The machine stopped at about 14:30, during both levels' detailed routing.
+   The partition's first detailed route had ended and written
+   ``6_2_route_unrepaired.odb`` at 14:29; its antenna steps had begun. The
+   top's had not ended.
+2. The partition's routing stage was resumed from that database at 14:50: a
+   copy of ``flow/scripts/route.tcl`` without its first ``detailed_route``
+   and ``write_db``, run by hand with the same environment and thread count
+   (not committed). It ran the antenna rounds, the diodes by cumulative
+   ratio and the fill, as the stage does, and wrote ``6_2_route.odb`` in
+   2,314 s. The top's routing started again from its beginning. ``make
+   -j2 NUM_CORES=6 signoff`` was then run again in the clone at 15:28 and
+   kept every finished stage.
+3. The partition's sign-off failed DRC on one Metal2 notch (below). The
+   final stage now routes listed nets again (32ecdd2). The four-state check
+   could not build its bench on the RTL of 10712fc (an enumeration assigned
+   from a conditional, which Icarus refuses); 5bf31bc casts it. Both were
+   pulled into the clone at 17:58, after ``make`` was stopped (the top's
+   routing, then running, finished on its own and its stage was kept). The
+   partition's synthesis ran again and gave the same netlist byte for byte,
+   so its floorplan to ECO stages were kept; its final stage, views and GDS
+   were made again from 17:58 to 18:19.
+4. From 18:19 the partition's sign-off runs again, by the command of the
+   ``signoff_step`` of the Makefile run by hand, beside ``make -j2
+   NUM_CORES=6 handoff`` for the top's ECO rounds, final stage and views and
+   the late ECO's levels.
+
+Stages
+------
+
+===================== ============== ============== ==================================
+stage                 partition      top            notes
+===================== ============== ============== ==================================
+synthesis             111 s          84 s           partition 51 s again at 5bf31bc,
+                                                    the same netlist
+placement             434 s          466 s          partition 53.2% utilized entering
+                                                    placement, as in C11 and C12
+clock tree            1,703 s        759 s          WNS +0.011 / +0.160 ns, hold
+                                                    +0.068 / +0.084 ns
+global route          949 s          760 s          no overflow at either level; WNS
+                                                    +0.010 / +0.153 ns, hold +0.062 /
+                                                    +0.063 ns
+detailed route        3,255 s and    9,670 s        0 violations at both levels; one
+                      2,314 s                       top net left over the antenna
+                      resumed                       limit (below)
+ECO rounds, fanout,   about 48 min   from 18:20     partition +0.113 / +0.033 ns
+drive                                               (extracted)
+final                 736 s, again                  the notch's net routed again
+                      1,102 s
+===================== ============== ============== ==================================
+
+The partition's first detailed route took 54 min of wall time. Its antenna
+steps added 80 and 13 diodes at a 10% margin (a third round added none) and
+then 36 and 3 diodes beside gates within 10% of the cumulative limit
+(``reports/route_0_car.txt``, ``route_1_car.txt``), and left no antenna
+violation.
+
+The top's routing ran its antenna rounds (242, 14 and 0 diodes), then 37
+diodes by cumulative ratio; the detailed route after them spent 1 h 33 min
+in one search-and-repair worker of its fourth iteration (87 violations
+before it, 0 after, 12.6 GB at its peak), where C12's took 2 min. A second
+round of 4 diodes followed. The stage's antenna check then read one net
+over the limit, ``g_stream[0].u_formatter/u_channel_gate/_0_``, which
+drives the GATE pins of the formatter's cloned clock gates: 640.8 on
+Metal3 at ``u_cell_region3`` and 246.4 at ``u_cell_region2``, with the
+diodes joined only from Metal4. The ECO rounds and the final stage of the
+top take their own antenna steps after this.
+
+The partition's ECO rounds
+--------------------------
+
+From the run's log (extracted parasitics, slow and fast)::
+
+    eco-part round 0: setup WNS 0.114 ns, TNS 0.000 ns, hold WNS 0.025 ns, 24 electrical misses, 0 setup and 0 hold endpoints failing
+    eco-part 1 done in 1274 s
+    eco-part round 1: setup WNS 0.114 ns, TNS 0.000 ns, hold WNS 0.042 ns, 5 electrical misses, 0 setup and 0 hold endpoints failing
+    eco-part 2 done in 612 s
+    eco-part round 2: setup WNS 0.114 ns, TNS 0.000 ns, hold WNS 0.042 ns, 5 electrical misses, 0 setup and 0 hold endpoints failing
+    eco-part round 2 gained nothing; the database of the round before is kept
+    eco-fanout-part done in 521 s
+    eco-drive-part done in 63 s
+
+No endpoint failed after routing; the rounds repaired the electrical
+misses and hold margin. The worst setup path is a scan output at its 7.6 ns
+budget, ``gen_parser[0].u_parser/ecc[36]`` to ``test_scan_out[0]``
+(+0.114 ns). The final stage put two diodes beside gates at 193.4 and 189.8
+of 200 and left no antenna violation; its timing on the extracted final
+database (``reports/final_timing.txt``), the same before and after the
+net was routed again::
+
+    wns_slow_ns 0.113   tns_slow_ns 0.000   whs_fast_ns 0.033   whs_slow_ns 0.156
+
+The partition's sign-off
+------------------------
+
+The first run (16:33 to 17:43, 4,216 s) on the first final database::
+
+    SIGNOFF FAIL audio_part (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+    FAIL  drc          3 of 4 items passed, 4208 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (560.16, 1561.81) in audio_part
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_mac_cycles=1383 synth_cells=42727 die_area_um2=2.3478e+06 core_area_um2=2.32e+06
+             cell_area_um2=1.0347e+06 wire_length_um=3.4818e+06 power_mw=30.115 period_ns=8.695
+             setup_slack_ns=0.11274 hold_slack_ns=0.032856 timed_endpoints=37388 exceptions=2 excepted_endpoints=0
+
+Every other check passed, ``lock``, ``slack``, ``clocks``, ``lvs``, ``ir``,
+``antenna``, ``bench``, ``gatesim`` and ``mutants`` among them. The marker
+is an edge pair between corners 0.205 um apart. In the DEF, net
+``gen_parser[0].u_parser/_0761_`` ran a Metal2 jog at x = 560.155 um beside
+its own via patch at x = 560.16 um; the router's check read 0 violations.
+The net is listed in ``flow/audio_part/reroute_nets.txt``, and the final
+stage routes it again. On the new final database it keeps to the tracks
+(no Metal2 coordinate off the 0.48 um grid), and the router read 0
+violations.
+
+The second run (18:19 to 19:27, 4,040 s), on the final database with the
+net routed again, beside the top's ECO rounds and the ECO partition's
+sign-off::
+
+    SIGNOFF PASS audio_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4031 s
+    figures: bench_mac_cycles=1383 synth_cells=42727 die_area_um2=2.3478e+06 core_area_um2=2.32e+06
+             cell_area_um2=1.0347e+06 wire_length_um=3.4818e+06 power_mw=30.115 period_ns=8.695
+             setup_slack_ns=0.11274 hold_slack_ns=0.032856 timed_endpoints=37388 exceptions=2 excepted_endpoints=0
+
+Its other figures: register skew 0.437 ns and port skew 0.087 ns at the
+slow corner, clock slew 95.1 ps, IR drop 0.039% (0.47 mV), 30.11 mW
+(11.11 mW of it in the clock), 39,752 logic cells and 9,194 registers,
+64.0% utilization by the sign-off's measure, 0 router violations. The
+recorded figures of ``runs/signoff.csv`` passed ``record`` (15 of 15), so
+they stand. Its bench took 55 s in all, against the 40 s aim, with the
+machine loaded at 16 to 18 runnable threads on 15 cores (C11: 25.8 s).
+The mutant survivors are the five of ``doc/verification.rst``.
+
+Own checks so far
+-----------------
+
+Run by their make targets in the clone on the first final database of the
+partition, beside the sign-off::
+
+    PASS scan shift audio_part: 4 chains of 2298 to 2299 flops, 2299 pattern bits each, 409 s, 9194 of 9194 flip-flops on a chain
+    PASS utilization and clocks audio_part: utilization 59.7%, register skew 0.403 ns at slow, SRAM clock advance 1.046 ns at slow
+    FAIL four-state audio_part: Icarus could not build the bench (rtl/part/rate_tracker.sv:138: This assignment requires an explicit cast.)
+    PASS strict antenna audio_part: 0 gate shapes over the kit's limit, 0 over 200 (1762 s)
+
+With the cast of 5bf31bc both four-state runs pass (partition ready 513
+cycles after reset, 1,014 cycles checked; top 516 and 1,151; 0 unknown
+values). The strict antenna check read the GDS before the notch's net was
+routed again.

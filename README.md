@@ -35,11 +35,11 @@ cells in the picture.*
 
 The design on main is **not signed off**. Since release 1.2 (commit
 5dea178, build C11, the last release that signed off) main carries three
-repairs of the RTL and the partition's constraints, and two changes of the
-partition's flow that they called for. Their layout is build C12, which was
-still running when this was written (below). Until C12's sign-off passes at
-every level, release 1.2 stays the signed-off design, and its figures
-further down are release 1.2's.
+repairs of the RTL and the partition's constraints, and the changes of the
+partition's flow that they called for. Their layout is build C13, which
+was still running when this was written (below). Until C13's sign-off
+passes at every level, release 1.2 stays the signed-off design, and its
+figures further down are release 1.2's.
 
 ### Changes since release 1.2
 
@@ -75,41 +75,46 @@ further down are release 1.2's.
   and clearing, markers, register write timing, the decoder's words, the
   partition grid and others).
 
-### Build C12 (in progress)
+### Build C13 (in progress)
 
-`make -j2 NUM_CORES=6 signoff` in a fresh clone with the lock beside it,
-started at 09:01:47 at 5629a80. Stages that had not started yet took later
-commits from main, which changed only their scripts and constraints: the
-flat timing check's port figures (dd1a8e7, ea43208), the partition's
-antenna steps (ef45359, before its detailed routing) and the derived port
-budgets (c8b4d06, before its ECO rounds). Its partition was synthesized,
-placed and clocked with the budgets derived first from a planned wire
-delay (1ff30db); a build from a clean checkout of main would use the
-derived ones from the start. The machine of this build ran every stage
-about three times slower than that of C11 (partition placement 474 s
-against 150 s, clock tree 1,440 s against 479 s), so C12 could not finish
-within this session. Its partition reached its final database with
-+0.213 ns setup and +0.022 ns hold by the flow's extracted timing, no
-electrical miss and no antenna violation. The sign-off's timing checks
-alone (`lock`, `sdc`, `slack`, `clocks`, `electrical` and the checks that
-go with them) passed on it with the derived budgets: setup +0.212 ns on
-`house_sample` at 5.9 ns, hold +0.022 ns, register skew 0.413 ns. Its top
-was routed with no violation and had begun its ECO rounds. `runs/c12_layout_build.rst` records the stages reached and their
-figures.
+`make -j2 NUM_CORES=6 signoff` in a fresh clone of 10712fc with the lock
+beside it, from 12:35:57, so its layout is what a clean build of main
+gives (`runs/c13_layout_build.rst`). The machine stopped once during
+both levels' detailed routing; the partition's routing stage was resumed
+from the database its first detailed route had written, and the top's
+started again. Two commits were taken into the clone on the way, and a
+clean build of main carries both:
 
-Because C12's partition took three sets of budgets on its way, its layout
-is not what a clean build of main gives. Build C13, `make -j2 NUM_CORES=6
-signoff` in a fresh clone of 10712fc with the lock beside it, started at
-12:35:57 at lowered priority beside C12, so that its early stages are done
-when it is resumed (below, Resuming a stopped `make signoff`). Its record
-is to follow.
+* 5bf31bc casts the tracker's next state, so that Icarus builds the
+  four-state bench (the synthesized netlist is the same byte for byte);
+* 32ecdd2 routes again, in the final stage, the nets that
+  `flow/audio_part/reroute_nets.txt` lists: the one net behind the
+  partition's only sign-off failure, a Metal2 notch of 0.205 um (M2.b)
+  that the router's check passed.
+
+So far (19:30):
+
+* `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
+  included, on the final database with the net routed again: setup
+  +0.113 ns (a scan output at its 7.6 ns budget), hold +0.033 ns, register
+  skew 0.437 ns and port skew 0.087 ns at the slow corner, IR drop 0.039%,
+  30.1 mW. Its first run, before 32ecdd2, had failed DRC on the notch alone.
+* The late ECO's partition was built on it (3 cells added, 6 nets routed
+  again, +0.113 / +0.033 ns); its sign-off was running.
+* The top was past its ECO rounds (+0.029 ns setup, +0.110 ns hold,
+  extracted) and in its drive and final stages; its sign-off, the ECO
+  top's and the own checks that need the top had not run.
+
+Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
+way and was stopped; a clean build would not give its layout, so it stands
+for its figures only.
 
 ### What is open
 
 Each of these stands in `signoff/pending` with its figure, cause and the
 attempts made:
 
-* The sign-off of build C12 at every level, with the own checks and the
+* The sign-off of build C13 at every level, with the own checks and the
   late ECO's levels on it.
 * The late ECO's top (`signoff/audio_shuffle_eco.toml`) is **SIGNOFF
   OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
@@ -120,10 +125,10 @@ attempts made:
   `make eco-top-same` stands in for that item. Because of this row
   `make signoff` exits non-zero even when everything else passes.
 * Aims of the design plan that are not met: partition register skew
-  0.422 ns against 0.30 ns (project script on C11; sign-off 0.439 ns), the
+  0.403 ns against 0.30 ns (project script on C13; sign-off 0.437 ns), the
   partition's size (39,757 logic cells against 17,000 planned), and its
   utilization: 53.2% on the database that enters placement against the
-  specification's 53% at the start (C11 and C12), 59.8% routed (C11).
+  specification's 53% at the start (C11, C12 and C13), 59.7% routed (C13).
 
 ### Release 1.2 (build C11)
 
