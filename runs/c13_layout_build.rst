@@ -55,10 +55,11 @@ global route          949 s          760 s          no overflow at either level;
 detailed route        3,255 s and    9,670 s        0 violations at both levels; one
                       2,314 s                       top net left over the antenna
                       resumed                       limit (below)
-ECO rounds, fanout,   about 48 min   from 18:20     partition +0.113 / +0.033 ns
-drive                                               (extracted)
-final                 736 s, again                  the notch's net routed again
-                      1,102 s
+ECO rounds, fanout,   about 48 min   about 1 h 5    partition +0.113 / +0.033 ns,
+drive                                min            top +0.029 / +0.110 ns
+                                                    (extracted)
+final                 736 s, again   524 s          the notch's net routed again at
+                      1,102 s                       the partition
 ===================== ============== ============== ==================================
 
 The partition's first detailed route took 54 min of wall time. Its antenna
@@ -144,6 +145,89 @@ they stand. Its bench took 55 s in all, against the 40 s aim, with the
 machine loaded at 16 to 18 runnable threads on 15 cores (C11: 25.8 s).
 The mutant survivors are the five of ``doc/verification.rst``.
 
+The top's ECO rounds and final stage
+------------------------------------
+
+Against the final partition's views, from the run's log::
+
+    eco-top round 0: setup WNS -0.474 ns, TNS -2.966 ns, hold WNS -0.188 ns, 15 electrical misses, 14 setup and 98 hold endpoints failing
+    eco-top 1 done in 2050 s
+    eco-top round 1: setup WNS -0.025 ns, TNS -0.062 ns, hold WNS 0.108 ns, 3 electrical misses, 3 setup and 0 hold endpoints failing
+    eco-top 2 done in 651 s
+    eco-top round 2: setup WNS 0.029 ns, TNS 0.000 ns, hold WNS 0.110 ns, 2 electrical misses, 0 setup and 0 hold endpoints failing
+    eco-top round 3 gained nothing; the database of the round before is kept
+    eco-fanout-top done in 442 s
+    eco-drive-top done in 457 s
+    final-top done in 524 s
+
+The first round's rerouting cleared the antenna net left by the routing
+stage (``reports/eco_1_antennas.txt`` and the later ones list no
+violation). The final stage put three diodes beside hold buffers of
+``u_bank2`` at 181.8 to 193.7 of 200 and left no antenna violation. Its
+extracted timing::
+
+    wns_slow_ns 0.029   tns_slow_ns 0.000   whs_fast_ns 0.110   whs_slow_ns 0.325
+
+The late ECO's partition
+------------------------
+
+``make eco-late-part eco-late-views`` on the final partition, from 18:21 to
+18:36: 3 cells added (``u_sequencer/eco_commit_flag_0``, ``_1``,
+``eco_sample_ok``), 6 nets routed again, start and result both +0.113 ns
+setup and +0.033 ns hold (extracted), no electrical miss. Its sign-off, from
+18:47 to 19:50 beside the partition's and the top's stages::
+
+    SIGNOFF PASS audio_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+    figures: bench_mac_cycles=1383 synth_cells=42640 die_area_um2=2.3478e+06 core_area_um2=2.32e+06
+             cell_area_um2=1.0348e+06 wire_length_um=3.483e+06 power_mw=30.115 period_ns=8.695
+             setup_slack_ns=0.1128 hold_slack_ns=0.032848 timed_endpoints=37388 exceptions=2 excepted_endpoints=0
+
+Port budgets on the final top
+-----------------------------
+
+``make report-part-ports`` on the top's final database with its extracted
+slow-corner SPEF, the worst of the four partitions for each port, counted
+from the mean register clock arrival (4.871 ns)::
+
+    PORT input  cfg_addr         5.445  u_part3/cfg_addr[6]
+    PORT input  cfg_req          2.085  u_part2/cfg_req
+    PORT input  cfg_wdata        4.772  u_part3/cfg_wdata[5]
+    PORT input  cfg_we           4.651  u_part3/cfg_we
+    PORT input  house_sample     4.396  u_part0/house_sample
+    PORT input  house_slot       4.994  u_part0/house_slot[1]
+    PORT input  rst_n            4.968  u_part3/rst_n
+    PORT input  rx0_data         1.258  u_part1/rx0_data[6]
+    PORT input  rx0_valid        1.915  u_part0/rx0_valid
+    PORT input  rx1_data         1.151  u_part2/rx1_data[7]
+    PORT input  rx1_valid        1.047  u_part2/rx1_valid
+    PORT input  test_scan_in     4.038  u_part3/test_scan_in[0]
+    PORT output bank_addr        2.717  u_part0/bank_addr[6]
+    PORT output bank_wdata       2.347  u_part0/bank_wdata[4]
+    PORT output bank_we          2.578  u_part3/bank_we
+    PORT output cfg_ack          4.813  u_part3/cfg_ack
+    PORT output cfg_rdata        5.815  u_part3/cfg_rdata[1]
+    PORT output rx0_ready        1.947  u_part0/rx0_ready
+    PORT output rx1_ready        1.967  u_part0/rx1_ready
+    PORT output test_scan_out    7.219  u_part3/test_scan_out[1]
+
+Every port is within its budget of 7fa6a42: the streams and bank bus by
+0.18 ns or more (``bank_addr``), the shared inputs by 0.46 ns
+(``cfg_addr``), ``cfg_ack`` and ``cfg_rdata`` by 0.59 ns, the scan outputs
+by 0.38 ns.
+
+The flat timing check lists the same ports counted from its own reference,
+the top's register nearest the mean of the top's own registers
+(``g_stream[5].u_formatter/channel_word[63]``, 5.112 ns in the flat
+design), which stands 0.24 ns after the mean above. From there the inputs
+read 0.24 ns less and the outputs 0.25 ns more: ``bank_addr`` 2.965 ns
+against its budget of 2.9 ns, ``bank_we`` 2.821, ``cfg_rdata`` 6.057,
+``test_scan_out`` 7.543 ns. These figures do not decide the check, whose
+paths all meet (below), but the margin of the bank bus's budget depends on
+which reference is taken, and by the flat check's it is exceeded by
+0.065 ns. The partition's budget counts from its own register nearest its
+mean arrival; which of the two top references that register matches in the
+assembled design was not measured.
+
 Own checks so far
 -----------------
 
@@ -159,3 +243,24 @@ With the cast of 5bf31bc both four-state runs pass (partition ready 513
 cycles after reset, 1,014 cycles checked; top 516 and 1,151; 0 unknown
 values). The strict antenna check read the GDS before the notch's net was
 routed again.
+
+On the final databases, from 19:45, by their make targets in the clone::
+
+    PASS flat timing: setup WNS 0.030 ns (func slow), hold WNS 0.033 ns (func fast), SPEF of both levels, propagated clocks
+    PASS strict antenna audio_part: no gate over 200          (0 gate shapes over the kit's limit, 0 over 200, 1,155 s; the GDS with the net routed again)
+
+The flat check's worst paths across a partition boundary, func at the slow
+corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
+``u_part3/request_addr[6]``), out of one +2.146 ns (``u_part3``'s
+``cfg_rdata[1]`` to ``u_config/answer_data[1]``), to a scan output
++0.656 ns; hold at the fast corner +0.113 ns at the least (``u_part1``'s
+``bank_addr[6]`` into ``u_bank1``).
+
+Not yet run or read when this was written
+-----------------------------------------
+
+The top's sign-off (from 19:45) and the ECO top's (from 19:50) were
+running, and so were the remaining own checks (flat timing with the ECO
+partition, the ECO top unchanged, scan shift and clock figures of the top,
+both four-state runs, the strict antenna checks of the top, the ECO top and
+the ECO partition, and each check's broken-input run).

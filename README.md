@@ -8,28 +8,28 @@ any of the 128 slots of eight rebuilt output streams. The top level
 `audio_shuffle` holds four copies of the hardened partition `audio_part` and four
 two-port sample banks.
 
-![audio_shuffle, standard cells by unit, build C10](runs/img/audio_shuffle_c10_units.png)
+![audio_shuffle, standard cells by unit, build C13](runs/img/audio_shuffle_c13_units.png)
 
-*The top of build C10, whose layout the release build C11 reproduced byte
-for byte, each standard cell coloured by the unit
-it belongs to, the partitions' own cells drawn in each of the four copies
-(`make pictures`: `flow/scripts/unit_cells.tcl` and `unit_png.py`; the
-power grid and the wiring are not drawn, memories and partitions are
-outlined). The band along the north edge holds the top's own logic around
-the four two-port banks: the formatters along most of it, the crossbar in
-clusters beside the banks, the bank arbiters gathered above the middle two
-banks, the configuration decoder at the west end and the house timing in
-the east half. Each partition below takes its input streams at its north
-edge into the parsers (the red strip), keeps the pending buffer in its
-east half and the rate trackers in the north-west, and runs the MAC array
-down the middle to the coefficient memory on its south edge, with the
-sequencer beside it and the history memories at the west and east
-edges.*
+*The top of build C13, the layout of main (its sign-off below), each
+standard cell coloured by the unit it belongs to, the partitions' own
+cells drawn in each of the four copies (`make pictures`:
+`flow/scripts/unit_cells.tcl` and `unit_png.py`; the power grid and the
+wiring are not drawn, memories and partitions are outlined). The band
+along the north edge holds the top's own logic around the four two-port
+banks: the formatters along most of it, the crossbar in clusters beside
+the banks, the bank arbiters above the second bank, the configuration
+decoder at the west end and the house timing in the east half. Each
+partition below takes its input streams at its north edge into the
+parsers (the red strip), keeps the pending buffer in its east half and
+the rate trackers in the north-west, and runs the MAC array down the
+middle to the coefficient memory on its south edge, with the sequencer
+beside it and the history memories at the west and east edges.*
 
-![audio_part, standard cells by unit, build C10](runs/img/audio_part_c10_units.png)
+![audio_part, standard cells by unit, build C13](runs/img/audio_part_c13_units.png)
 
-*One partition of build C10 (equal to C8's and C11's), drawn the same way. The legend's counts are
-cells in the picture.*
+*One partition of build C13, drawn the same way. The legend's counts are
+cells in the picture. Release 1.2's pictures (build C10) are
+`runs/img/audio_shuffle_c10_units.png` and `audio_part_c10_units.png`.*
 
 ## Status
 
@@ -92,18 +92,25 @@ clean build of main carries both:
   partition's only sign-off failure, a Metal2 notch of 0.205 um (M2.b)
   that the router's check passed.
 
-So far (19:30):
+So far (20:10):
 
 * `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
   included, on the final database with the net routed again: setup
   +0.113 ns (a scan output at its 7.6 ns budget), hold +0.033 ns, register
   skew 0.437 ns and port skew 0.087 ns at the slow corner, IR drop 0.039%,
   30.1 mW. Its first run, before 32ecdd2, had failed DRC on the notch alone.
-* The late ECO's partition was built on it (3 cells added, 6 nets routed
-  again, +0.113 / +0.033 ns); its sign-off was running.
-* The top was past its ECO rounds (+0.029 ns setup, +0.110 ns hold,
-  extracted) and in its drive and final stages; its sign-off, the ECO
-  top's and the own checks that need the top had not run.
+* The late ECO's partition: **SIGNOFF PASS**, 31 checks (3 cells added,
+  6 nets routed again, +0.113 / +0.033 ns).
+* The top reached its final database with +0.029 ns setup and +0.110 ns
+  hold (extracted) and no antenna violation. Flat timing passes: setup
+  +0.030 ns, hold +0.033 ns with the SPEF of both levels. On the final top
+  every partition port is within its budget by the project's report
+  (`make report-part-ports`, counted from the mean register clock
+  arrival), `bank_addr` with the least to spare (2.717 ns against 2.9 ns);
+  counted from the flat check's reference register, 0.24 ns later,
+  `bank_addr` reads 2.965 ns, 0.065 ns over.
+* The sign-off of the top and of the ECO top, and the own checks that
+  need them, were running.
 
 Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
 way and was stopped; a clean build would not give its layout, so it stands
