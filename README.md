@@ -92,7 +92,7 @@ clean build of main carries both:
   partition's only sign-off failure, a Metal2 notch of 0.205 um (M2.b)
   that the router's check passed.
 
-So far (20:10):
+So far (20:25):
 
 * `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
   included, on the final database with the net routed again: setup
@@ -109,8 +109,13 @@ So far (20:10):
   arrival), `bank_addr` with the least to spare (2.717 ns against 2.9 ns);
   counted from the flat check's reference register, 0.24 ns later,
   `bank_addr` reads 2.965 ns, 0.065 ns over.
-* The sign-off of the top and of the ECO top, and the own checks that
-  need them, were running.
+* The late ECO's top: **SIGNOFF OPEN** on its `tool:` row alone, as in
+  C10 and C11 (below); `make eco-top-same`, which stands in for it,
+  passed, and so did flat timing with the ECO partition (+0.030 /
+  +0.033 ns) and the strict antenna checks of both partitions (no gate
+  over 200).
+* The top's sign-off, and the own checks that need the top's GDS, were
+  running.
 
 Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
 way and was stopped; a clean build would not give its layout, so it stands
@@ -127,8 +132,8 @@ attempts made:
   OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
   refuses the ECO top's database as start, since it is a byte copy of the
   frozen top's, and it reads a DEF start's core from its rows. It was
-  tried again in C10 and in C11 with signoff 1.6d, with the same result;
-  the other 31 checks of the ECO top passed, `lock` among them.
+  tried again in C10, C11 and C13 with signoff 1.6d, with the same
+  result; the other 31 checks of the ECO top passed, `lock` among them.
   `make eco-top-same` stands in for that item. Because of this row
   `make signoff` exits non-zero even when everything else passes.
 * Aims of the design plan that are not met: partition register skew
