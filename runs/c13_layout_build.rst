@@ -253,13 +253,30 @@ cycles after reset, 1,014 cycles checked; top 516 and 1,151; 0 unknown
 values). The strict antenna check read the GDS before the notch's net was
 routed again.
 
-On the final databases, from 19:45, by their make targets in the clone::
+On the final databases, from 19:45, each by its make target in the clone
+(the list of ``make checks`` and ``make checks-bad``, run in parts beside
+the sign-off runs; ``checks-bad`` with ``CHECKS_DIR=build/checks_bad``, a
+folder that had to be made first, since ``break_input.sh`` does not make
+it)::
 
     PASS flat timing: setup WNS 0.030 ns (func slow), hold WNS 0.033 ns (func fast), SPEF of both levels, propagated clocks
     PASS flat timing: setup WNS 0.030 ns (func slow), hold WNS 0.033 ns (func fast), SPEF of both levels, propagated clocks   (ECO partition)
     PASS ECO top unchanged: database and netlist equal the frozen top's; the ECO partition's abstract equals the frozen one (133 pins)
-    PASS strict antenna audio_part: no gate over 200          (0 gate shapes over the kit's limit, 0 over 200, 1,155 s; the GDS with the net routed again)
+    PASS scan shift audio_shuffle: 20 chains of 1312 to 2300 flops, 2300 pattern bits each, 2210 s, 42040 of 42040 flip-flops on a chain
+    PASS utilization and clocks audio_shuffle: utilization 61.9%, register skew 0.487 ns at slow, SRAM clock advance 1.311 ns at slow
+    PASS four-state audio_part: ready 513 cycles after reset, 1014 cycles checked, 0 unknown values, 1 s
+    PASS four-state audio_shuffle: ready 516 cycles after reset, 1151 cycles checked, 0 unknown values, 2 s
+    PASS scan shift audio_part: 4 chains of 2298 to 2299 flops, 2299 pattern bits each, 319 s, 9194 of 9194 flip-flops on a chain
+    PASS utilization and clocks audio_part: utilization 59.7%, register skew 0.403 ns at slow, SRAM clock advance 1.046 ns at slow
+    PASS strict antenna audio_part: no gate over 200          (0 over the kit's limit, 0 over 200, 1,155 s; the GDS with the net routed again)
     PASS strict antenna audio_part: no gate over 200          (ECO partition: 0 over the kit's limit, 0 over 200, 1,179 s)
+    PASS strict antenna audio_shuffle: no gate over 200       (ECO top: 0 over the kit's limit, 0 over 200, 2,636 s)
+    PASS checks-bad: scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad eco-top-same-bad antenna-strict-bad
+         (each fails on its broken input, e.g. antenna-strict-bad: 1 gate shapes over 200, worst 462.8)
+
+The strict antenna check of the top's own GDS was started again at 21:12,
+after a stray stop of its first two starts (a process-group kill meant
+for another job).
 
 The flat check's worst paths across a partition boundary, func at the slow
 corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
@@ -271,7 +288,6 @@ corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
 Not yet run or read when this was written
 -----------------------------------------
 
-The top's sign-off (from 19:45) was running, and so were the remaining
-own checks (scan shift and clock figures of the top, both four-state runs
-on the clone's RTL, the strict antenna checks of the top and the ECO top,
-and each check's broken-input run).
+The top's sign-off (from 19:45) had passed 27 checks, ``slack``,
+``clocks``, ``lvs``, ``ir``, ``power`` and ``mutants`` among them, and was
+in DRC; the strict antenna check of the top's GDS was running.

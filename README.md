@@ -92,7 +92,7 @@ clean build of main carries both:
   partition's only sign-off failure, a Metal2 notch of 0.205 um (M2.b)
   that the router's check passed.
 
-So far (20:25):
+So far (21:15):
 
 * `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
   included, on the final database with the net routed again: setup
@@ -114,8 +114,11 @@ So far (20:25):
   passed, and so did flat timing with the ECO partition (+0.030 /
   +0.033 ns) and the strict antenna checks of both partitions (no gate
   over 200).
-* The top's sign-off, and the own checks that need the top's GDS, were
-  running.
+* Every own check that had run passed, each broken-input run failed as it
+  must, and the strict antenna checks found no gate over 200 in the GDS
+  of either partition or of the ECO top. The top's sign-off had passed
+  27 checks, its timing among them, and was in DRC; the strict antenna
+  check of the top's own GDS was running.
 
 Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
 way and was stopped; a clean build would not give its layout, so it stands
