@@ -191,6 +191,25 @@ sign-off, with signoff 1.6d (its ``tool:`` row tried again)::
 
 ``make eco-top-same``, which stands in for that item, passed (below).
 
+The top's sign-off, from 19:45 to 21:25 (6,015 s), beside the ECO levels'
+sign-off runs and the own checks::
+
+    SIGNOFF PASS audio_shuffle: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 6007 s
+            note: black boxes, not checked inside: audio_part (passed in build/signoff/audio_part/report.json)
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_mac_cycles=1383 synth_cells=28523 die_area_um2=1.1696e+07 core_area_um2=1.1379e+07
+             cell_area_um2=7.2396e+05 wire_length_um=3.1625e+06 power_mw=156.68 period_ns=8.695
+             setup_slack_ns=0.027938 hold_slack_ns=0.11042 timed_endpoints=22226 exceptions=2 excepted_endpoints=0
+
+The worst setup path runs from ``test_scan_in[3]`` to the scan input of
+``u_house/g_record[15].entry_frame[0]`` (+0.028 ns; the partitions timed by
+their Liberty views). Register skew 0.500 ns and port skew 0.185 ns at the
+slow corner (C11: 0.401 and 0.179 ns), IR drop 0.083% (1.0 mV), 156.7 mW
+(22.5 mW of it in the top's own clock), 26,521 logic cells, coverage 98.3%
+of lines and 96.6% of branches, 29 of 30 mutants caught. The recorded
+figures of ``runs/signoff.csv`` passed ``record``, so they stand.
+
 Port budgets on the final top
 -----------------------------
 
@@ -285,9 +304,10 @@ corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
 +0.656 ns; hold at the fast corner +0.113 ns at the least (``u_part1``'s
 ``bank_addr[6]`` into ``u_bank1``).
 
-Not yet run or read when this was written
------------------------------------------
+Not run or read
+---------------
 
-The top's sign-off (from 19:45) had passed 27 checks, ``slack``,
-``clocks``, ``lvs``, ``ir``, ``power`` and ``mutants`` among them, and was
-in DRC; the strict antenna check of the top's GDS was running.
+The strict antenna check of the top's own GDS (from 21:12) was running.
+``make signoff``'s summary table was not printed, since the run's last
+stages and sign-off runs were started by hand; the verdicts above are
+those of each run's log.

@@ -33,13 +33,16 @@ cells in the picture. Release 1.2's pictures (build C10) are
 
 ## Status
 
-The design on main is **not signed off**. Since release 1.2 (commit
-5dea178, build C11, the last release that signed off) main carries three
-repairs of the RTL and the partition's constraints, and the changes of the
-partition's flow that they called for. Their layout is build C13, which
-was still running when this was written (below). Until C13's sign-off
-passes at every level, release 1.2 stays the signed-off design, and its
-figures further down are release 1.2's.
+Build C13 of main passes sign-off at every level: `audio_part`,
+`audio_shuffle` and the late ECO's partition are **SIGNOFF PASS**, and the
+late ECO's top is **SIGNOFF OPEN** on its `tool:` row alone, as in release
+1.2 (below, What is open). It lays out the three repairs made since
+release 1.2 from a clean clone of 10712fc, with two later commits taken in
+(below). It is not one `make signoff` in one piece: the machine stopped
+once during detailed routing, the run was resumed, and its last stages,
+sign-off runs and own checks were started by hand with the Makefile's
+commands (`runs/c13_layout_build.rst`). Main's RTL, constraints and flow
+are those of C13.
 
 ### Changes since release 1.2
 
@@ -75,15 +78,16 @@ figures further down are release 1.2's.
   and clearing, markers, register write timing, the decoder's words, the
   partition grid and others).
 
-### Build C13 (in progress)
+### Build C13
 
 `make -j2 NUM_CORES=6 signoff` in a fresh clone of 10712fc with the lock
-beside it, from 12:35:57, so its layout is what a clean build of main
-gives (`runs/c13_layout_build.rst`). The machine stopped once during
+beside it, started at 12:35:57; its last sign-off run ended at 21:32 the
+same day (`runs/c13_layout_build.rst`). The machine stopped once during
 both levels' detailed routing; the partition's routing stage was resumed
 from the database its first detailed route had written, and the top's
-started again. Two commits were taken into the clone on the way, and a
-clean build of main carries both:
+started again. Two commits were taken into the clone on the way, and
+main carries both, so a clean build of main should give C13's layout
+(not run):
 
 * 5bf31bc casts the tracker's next state, so that Icarus builds the
   four-state bench (the synthesized netlist is the same byte for byte);
@@ -92,33 +96,56 @@ clean build of main carries both:
   partition's only sign-off failure, a Metal2 notch of 0.205 um (M2.b)
   that the router's check passed.
 
-So far (21:15):
+Results:
 
 * `audio_part`: **SIGNOFF PASS**, 30 checks, `lock` judged, DRC and LVS
   included, on the final database with the net routed again: setup
   +0.113 ns (a scan output at its 7.6 ns budget), hold +0.033 ns, register
   skew 0.437 ns and port skew 0.087 ns at the slow corner, IR drop 0.039%,
   30.1 mW. Its first run, before 32ecdd2, had failed DRC on the notch alone.
+* `audio_shuffle`: **SIGNOFF PASS**, 31 checks, `lock` judged, DRC with
+  every deck and LVS included: setup +0.028 ns (`test_scan_in[3]` to the scan input of
+  `u_house/g_record[15].entry_frame[0]`), hold +0.110 ns, register skew 0.500 ns and port skew 0.185 ns at
+  the slow corner, IR drop 0.083%, 156.7 mW.
 * The late ECO's partition: **SIGNOFF PASS**, 31 checks (3 cells added,
   6 nets routed again, +0.113 / +0.033 ns).
-* The top reached its final database with +0.029 ns setup and +0.110 ns
-  hold (extracted) and no antenna violation. Flat timing passes: setup
+* The late ECO's top: **SIGNOFF OPEN** on its `tool:` row alone; `make
+  eco-top-same`, which stands in for it, passed.
+* Flat timing passes with the frozen and with the ECO partition: setup
   +0.030 ns, hold +0.033 ns with the SPEF of both levels. On the final top
   every partition port is within its budget by the project's report
   (`make report-part-ports`, counted from the mean register clock
   arrival), `bank_addr` with the least to spare (2.717 ns against 2.9 ns);
   counted from the flat check's reference register, 0.24 ns later,
   `bank_addr` reads 2.965 ns, 0.065 ns over.
-* The late ECO's top: **SIGNOFF OPEN** on its `tool:` row alone, as in
-  C10 and C11 (below); `make eco-top-same`, which stands in for it,
-  passed, and so did flat timing with the ECO partition (+0.030 /
-  +0.033 ns) and the strict antenna checks of both partitions (no gate
-  over 200).
-* Every own check that had run passed, each broken-input run failed as it
-  must, and the strict antenna checks found no gate over 200 in the GDS
-  of either partition or of the ECO top. The top's sign-off had passed
-  27 checks, its timing among them, and was in DRC; the strict antenna
-  check of the top's own GDS was running.
+* Every own check passed: scan shift through every chain of both levels,
+  the four-state runs, the utilization and clock figures, flat timing, the
+  ECO top unchanged, and the strict antenna checks of both partitions and
+  of the ECO top (no gate over 200); each broken-input run failed as it
+  must. The strict antenna check of the top's own GDS, whose layout the
+  ECO top's equals but for the partitions' three added cells, was still
+  running when this was written.
+
+| target | specification | measured (build C13) |
+|---|---|---|
+| main clock, slow corner with OCV | 8.695 ns (115 MHz) | `audio_part` sign-off: WNS +0.113 ns; top sign-off: WNS +0.028 ns; flat +0.030 ns |
+| hold at the fast corner | no violation | `audio_part` sign-off +0.033 ns; top sign-off +0.110 ns; flat +0.033 ns |
+| SRAM clock advance | about 0.9 ns, slow corner | partition 1.046 ns slow as the mean of the three (project script) |
+| port budgets | partition: streams and bank bus 2.9 ns, shared inputs 5.9 ns, `cfg_ack` and `cfg_rdata` 6.4 ns, scan outputs 7.6 ns, 13.2 ns in `shift`; top per the specification's limits | top side on the final top at most 2.717, 5.445, 5.815 and 7.219 ns (`make report-part-ports`); port skew 0.087 ns partition, 0.185 ns top (sign-off) |
+| throughput, worst house period | at most 2,395 cycles | `FIGURE mac_cycles 1383` |
+| partition size | about 17,000 cells planned | 39,752 logic cells, 9,194 registers (`LANES` = 2) |
+| top's own logic | about 13,000 cells planned | 26,521 logic cells |
+| partition utilization | 53% starting | 53.2% entering placement, 59.7% routed (project script); 64.0% by the sign-off's measure |
+| partition outline | derived at RTL freeze | 1,199.04 x 1,958.04 um |
+| die outline and aspect | about 2:1, long side north | 4,927.20 x 2,373.84 um, 2.08:1 |
+| channels between partitions | at most 40 um | 30.24 um |
+| layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels |
+| antenna | the kit's rules | sign-off `antenna` passes at both levels; strict check (diodes counted layer by layer): no gate over 200 in the GDS of either partition or of the ECO top |
+| static IR drop | 1% partition, 2% top | `audio_part` 0.039% (0.47 mV); top 0.083% (0.99 mV) with bumps on TopMetal2 as sources |
+| power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.1 mW of it in the clock; top 156.7 mW (22.5 mW of it in the top's own clock) with the partitions counted |
+| clock skew | reported | partition registers 0.437 ns slow, top registers 0.500 ns slow (sign-off) |
+| bench runtime | 40 s for all runs | the bench's eleven runs under the sign-off tool: 54.6 s at the partition, 49.8 s at the top, 50.1 s at the ECO partition and 46.7 s at the ECO top, each beside other stages on a machine about three times slower than C11's; not measured alone |
+| coverage | 90% of lines and branches | partition 98.3% of lines and 97.3% of branches, top 98.3% and 96.6% (sign-off) |
 
 Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
 way and was stopped; a clean build would not give its layout, so it stands
@@ -127,10 +154,8 @@ for its figures only.
 ### What is open
 
 Each of these stands in `signoff/pending` with its figure, cause and the
-attempts made:
+attempts made, or is a weakness found on the way:
 
-* The sign-off of build C13 at every level, with the own checks and the
-  late ECO's levels on it.
 * The late ECO's top (`signoff/audio_shuffle_eco.toml`) is **SIGNOFF
   OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
   refuses the ECO top's database as start, since it is a byte copy of the
@@ -139,11 +164,24 @@ attempts made:
   result; the other 31 checks of the ECO top passed, `lock` among them.
   `make eco-top-same` stands in for that item. Because of this row
   `make signoff` exits non-zero even when everything else passes.
+* C13 is not one `make signoff` in one piece. A clean run of main in one
+  piece, which would also show that the resumed stages repeat, has not
+  been made on this machine, where it would take about ten hours.
 * Aims of the design plan that are not met: partition register skew
   0.403 ns against 0.30 ns (project script on C13; sign-off 0.437 ns), the
-  partition's size (39,757 logic cells against 17,000 planned), and its
+  partition's size (39,752 logic cells against 17,000 planned), and its
   utilization: 53.2% on the database that enters placement against the
   specification's 53% at the start (C11, C12 and C13), 59.7% routed (C13).
+* The bench's eleven runs took 46.7 to 54.6 s under the sign-off tool in
+  C13, over the 40 s aim, beside other stages on a loaded machine; the two
+  cases added since release 1.2 (`lock_burst` and `slip_twice`) are its
+  longest runs. Their time alone was not measured.
+* The partition's port budgets are counted from the mean register clock
+  arrival of the top. The flat timing check counts from its own reference
+  register, 0.24 ns later in C13, and from there `bank_addr` reads
+  0.065 ns over its 2.9 ns budget, although every path of the flat check
+  meets. Which reference the partition's own reference register matches in
+  the assembled design was not measured.
 
 ### Release 1.2 (build C11)
 
