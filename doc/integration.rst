@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``audio_shuffle`` goes into the router chip as one hard block of 4,929.12 x
+``audio_shuffle`` goes into the router chip as one hard block of 4,927.20 x
 2,373.84 um. It holds four placed copies of the hardened partition
-``audio_part`` (1,199.52 x 1,958.04 um) in a row along its south edge, the four
+``audio_part`` (1,199.04 x 1,958.04 um) in a row along its south edge, the four
 sample banks above them, and its own logic in a band under the north pins. The
 chip integrator places the top as a block. The partitions are already placed
 inside it, and their own views matter only for flat timing, for an ECO of the
@@ -38,11 +38,11 @@ Outlines and placement
      - ``audio_shuffle``
      - ``audio_part``
    * - outline
-     - 4,929.12 x 2,373.84 um, 11.70 mm2
-     - 1,199.52 x 1,958.04 um, 2.349 mm2
+     - 4,927.20 x 2,373.84 um, 11.70 mm2
+     - 1,199.04 x 1,958.04 um, 2.348 mm2
    * - core
-     - (20.16, 22.68) to (4,908.96, 2,351.16) um
-     - (4.80, 3.78) to (1,194.72, 1,954.26) um
+     - (20.16, 22.68) to (4,907.04, 2,351.16) um
+     - (4.80, 3.78) to (1,194.24, 1,954.26) um
    * - signal routing
      - Metal1 to TopMetal1
      - Metal1 to Metal5
@@ -64,16 +64,16 @@ positions (section Top outline).
 instance                   orientation lower left, um
 ========================== =========== ====================
 ``u_part0``                R0          (20.16, 22.68)
-``u_part1``                R0          (1,249.92, 22.68)
-``u_part2``                R0          (2,479.68, 22.68)
-``u_part3``                R0          (3,709.44, 22.68)
-``u_bank0/u_sram/u_macro`` MX          (524.16, 1,992.06)
-``u_bank1/u_sram/u_macro`` MX          (1,753.92, 1,992.06)
-``u_bank2/u_sram/u_macro`` MX          (2,983.68, 1,992.06)
-``u_bank3/u_sram/u_macro`` MX          (4,213.44, 1,992.06)
+``u_part1``                R0          (1,249.44, 22.68)
+``u_part2``                R0          (2,478.72, 22.68)
+``u_part3``                R0          (3,708.00, 22.68)
+``u_bank0/u_sram/u_macro`` MX          (523.68, 1,992.06)
+``u_bank1/u_sram/u_macro`` MX          (1,752.96, 1,992.06)
+``u_bank2/u_sram/u_macro`` MX          (2,982.24, 1,992.06)
+``u_bank3/u_sram/u_macro`` MX          (4,211.52, 1,992.06)
 ========================== =========== ====================
 
-The partition step (1,229.76 um) and the origins are whole 0.48 um tracks and
+The partition step (1,229.28 um) and the origins are whole 0.48 um tracks and
 whole 3.78 um rows, so every copy sees the same Metal2 and Metal4 tracks and
 the same rows. A partition placed anywhere else, or in another orientation,
 has not been tried, since its pins and tracks assume R0 on that grid.
@@ -150,7 +150,7 @@ Pins of the partition
 The partition's pins lie on the west part of its north edge, under the gap
 west of its bank, in the order of the logic inside. x is measured from the
 partition's west edge, so in the top pin ``x`` of partition ``p`` is at
-``20.16 + 1,229.76 p + x`` um.
+``20.16 + 1,229.28 p + x`` um.
 
 ==================================================== ========= ===== ================
 pins                                                 direction count x, um
@@ -213,7 +213,7 @@ pins below were read from the same abstracts of runs P3 and T3.
      - VDD
      - TopMetal2
      - 31 straps
-     - 4.0 um wide, horizontal from x = 20.16 to 4,908.96 um, centres at y = 79.38 um and then every 75.6 um
+     - 4.0 um wide, horizontal from x = 20.16 to 4,907.04 um, centres at y = 79.38 um and then every 75.6 um
    * - ``audio_shuffle``
      - VSS
      - TopMetal2

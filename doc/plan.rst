@@ -383,16 +383,16 @@ result.
 ======================================= ===========================================
 item                                    value
 ======================================= ===========================================
-cell area after the scan swap           918,660 um2, tie cells included
-core width                              1,199.52 - 2 x 4.80 = 1,189.92 um
+cell area after the scan swap           918,556 um2, tie cells included
+core width                              1,199.04 - 2 x 4.80 = 1,189.44 um
 memories with halos on three sides      3 x 804.48 x 201.34 = 485,922 um2
 history memories' lower edge            72 rows, 272.16 um above the core edge
-two corner pockets                      2 x 192.72 x 262.16 = 101,046 um2
-core height at 53%                      (918,660 / 0.53 + 586,969) / 1,189.92 = 1,949.95 um
+two corner pockets                      2 x 192.48 x 262.16 = 100,921 um2
+core height at 53%                      (918,556 / 0.53 + 586,843) / 1,189.44 = 1,950.47 um
 core height in rows                     516 rows, 1,950.48 um
-partition outline                       1,199.52 x 1,958.04 um, 2.349 mm2
+partition outline                       1,199.04 x 1,958.04 um, 2.348 mm2
 utilization after placement             52.7% (project check script)
-top die                                 4 x 1,199.52 + 3 x 30.24 + 2 x 20.16 = 4,929.12 um wide
+top die                                 4 x 1,199.04 + 3 x 30.24 + 2 x 20.16 = 4,927.20 um wide
 top die height                          1,958.04 + 370.44 band + 2 x 22.68 = 2,373.84 um
 top die area                            11.70 mm2, ratio 2.08
 ======================================= ===========================================
@@ -413,7 +413,7 @@ instance     orientation    lower left, um    pins
 ============ ============== ================= ==================================
 ``u_coef``   MX             (207.36, 3.78)    facing north, into the channel
 ``u_hist0``  R90            (4.80, 275.94)    facing east, into the middle band
-``u_hist1``  MX R90         (1003.38, 275.94) facing west, into the middle band
+``u_hist1``  MX R90         (1002.90, 275.94) facing west, into the middle band
 ============ ============== ================= ==================================
 
 ``u_hist1`` is mirrored rather than turned the other way, so both history
@@ -425,8 +425,8 @@ capture registers and history write logic are in the middle band. The parsers,
 pending buffers, tracker, configuration and bank writer are in the north band,
 next to the pins.
 
-At 1,199.52 um the middle band is 807.2 um wide between the history memories
-(787.2 um between their halos), so ``u_coef`` (207.36 to 991.84 um) lies wholly
+At 1,199.04 um the middle band is 806.7 um wide between the history memories
+(786.7 um between their halos), so ``u_coef`` (207.36 to 991.84 um) lies wholly
 below it and none of its pins is under a history column. The floorplan check
 still holds every read-data capture register within 120 um of its pin.
 
@@ -447,17 +447,19 @@ makes its tracks from the technology LEF pitches. The stock track file of
 the flow platform uses 0.42 um for Metal2 and Metal4, and would break this.
 
 The top floorplan script reads the partition's size from its abstract and
-derives the rest. The figures below are those of the outline at RTL freeze, as
-built in runs T2 and T3.
+derives the rest. The figures below are those of build C13. The RTL of release
+1.2 gave one track more (1,199.52 um). The script widens the partition a track
+at a time until the top is at least twice as wide as it is high, and the
+smaller cell area of this RTL gets there one track sooner.
 
 ====================== ======================================================
 item                   value
 ====================== ======================================================
-partition              1,199.52 x 1,958.04 um, 2,499 tracks by 518 rows
+partition              1,199.04 x 1,958.04 um, 2,498 tracks by 518 rows
 channel                30.24 um, 63 tracks
-partition step         1,229.76 um, 2,562 tracks
-partition origins      x = 20.16 + 1,229.76 p, y = 22.68 um
-die width              2 x 20.16 + 4 x 1,199.52 + 3 x 30.24 = 4,929.12 um
+partition step         1,229.28 um, 2,561 tracks
+partition origins      x = 20.16 + 1,229.28 p, y = 22.68 um
+die width              2 x 20.16 + 4 x 1,199.04 + 3 x 30.24 = 4,927.20 um
 north band             370.44 um, 98 rows
 die height             22.68 + 1,958.04 + 370.44 + 22.68 = 2,373.84 um
 die area, ratio        11.70 mm2, 2.08:1

@@ -124,18 +124,18 @@ C12   5629a80    audio_part     ECO repair, extracted +0.213    0.000     +0.022
 C12   5629a80    audio_part     sign-off, timing only +0.212    0.000     +0.022     -        -     2.349
 C12   5629a80    audio_shuffle  clock tree            +0.126    0.000     +0.077     -        -     11.701
 C12   5629a80    audio_shuffle  global route          +0.240    0.000     +0.061     0        -     11.701
-C13   10712fc    audio_part     detailed placement    +0.067    0.000     -0.220     -        -     2.349
-C13   10712fc    audio_part     clock tree            +0.011    0.000     +0.068     -        -     2.349
-C13   10712fc    audio_part     global route          +0.010    0.000     +0.062     0        -     2.349
-C13   10712fc    audio_part     detailed route        -         -         -          -        0     2.349
-C13   10712fc    audio_part     ECO repair, extracted +0.113    0.000     +0.033     -        -     2.349
-C13   10712fc    audio_part     sign-off: FAIL (DRC)  +0.113    0.000     +0.033     -        1     2.349
+C13   10712fc    audio_part     detailed placement    +0.067    0.000     -0.220     -        -     2.348
+C13   10712fc    audio_part     clock tree            +0.011    0.000     +0.068     -        -     2.348
+C13   10712fc    audio_part     global route          +0.010    0.000     +0.062     0        -     2.348
+C13   10712fc    audio_part     detailed route        -         -         -          -        0     2.348
+C13   10712fc    audio_part     ECO repair, extracted +0.113    0.000     +0.033     -        -     2.348
+C13   10712fc    audio_part     sign-off: FAIL (DRC)  +0.113    0.000     +0.033     -        1     2.348
 C13   10712fc    audio_shuffle  detailed placement    +0.063    0.000     -0.247     -        -     11.696
 C13   10712fc    audio_shuffle  clock tree            +0.160    0.000     +0.084     -        -     11.696
 C13   10712fc    audio_shuffle  global route          +0.153    0.000     +0.063     0        -     11.696
 C13   10712fc    audio_shuffle  detailed route        -         -         -          -        0     11.696
-C13   5bf31bc    audio_part     sign-off: PASS        +0.113    0.000     +0.033     -        0     2.349
-C13   5bf31bc    audio_part     late ECO: PASS        +0.113    0.000     +0.033     -        0     2.349
+C13   5bf31bc    audio_part     sign-off: PASS        +0.113    0.000     +0.033     -        0     2.348
+C13   5bf31bc    audio_part     late ECO: PASS        +0.113    0.000     +0.033     -        0     2.348
 C13   10712fc    audio_shuffle  ECO repair, extracted +0.029    0.000     +0.110     -        -     11.696
 C13   5bf31bc    both           flat timing: PASS     +0.030    -         +0.033     -        -     11.696
 C13   5bf31bc    audio_shuffle  sign-off: PASS        +0.028    0.000     +0.110     -        0     11.696

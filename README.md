@@ -258,8 +258,8 @@ were run again after it:
 * 1a8ebf3: each bank arbiter picks a one-hot winner and sends the address
   through an AND-OR (setup miss of T9 at `u_bank3`'s read address).
 
-The partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), and the die is
-4,929.12 x 2,373.84 um (11.70 mm2, 2.08:1).
+Release 1.2's partition outline is 1,199.52 x 1,958.04 um (2.349 mm2), and
+its die is 4,929.12 x 2,373.84 um (11.70 mm2, 2.08:1).
 
 A late change is carried as an ECO on the frozen partition: a packet that
 fails its checksum or BCH check writes no history, so the channel's filter
