@@ -391,7 +391,7 @@ two corner pockets                      2 x 192.48 x 262.16 = 100,921 um2
 core height at 53%                      (918,556 / 0.53 + 586,843) / 1,189.44 = 1,950.47 um
 core height in rows                     516 rows, 1,950.48 um
 partition outline                       1,199.04 x 1,958.04 um, 2.348 mm2
-utilization after placement             52.7% (project check script)
+utilization after placement             53.2% entering placement, 55.7% placed (project check script, build C13)
 top die                                 4 x 1,199.04 + 3 x 30.24 + 2 x 20.16 = 4,927.20 um wide
 top die height                          1,958.04 + 370.44 band + 2 x 22.68 = 2,373.84 um
 top die area                            11.70 mm2, ratio 2.08
