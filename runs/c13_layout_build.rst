@@ -293,9 +293,12 @@ it)::
     PASS checks-bad: scan-shift-part-bad four-state-part-bad four-state-top-bad flat-timing-bad clock-figures-part-bad eco-top-same-bad antenna-strict-bad
          (each fails on its broken input, e.g. antenna-strict-bad: 1 gate shapes over 200, worst 462.8)
 
-The strict antenna check of the top's own GDS was started again at 21:12,
-after a stray stop of its first two starts (a process-group kill meant
-for another job).
+    PASS strict antenna audio_shuffle: no gate over 200       (top: 0 over the kit's limit, 0 over 200, 2,585 s)
+
+The strict antenna check of the top's own GDS ran from 21:12, after a
+stray stop of its first two starts (a process-group kill meant for another
+job). So every own check of ``make checks`` and ``make checks-bad`` passed
+on C13's files.
 
 The flat check's worst paths across a partition boundary, func at the slow
 corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
@@ -307,7 +310,6 @@ corner: into a partition +1.024 ns (``u_config/cfg_addr[6]`` to
 Not run or read
 ---------------
 
-The strict antenna check of the top's own GDS (from 21:12) was running.
 ``make signoff``'s summary table was not printed, since the run's last
 stages and sign-off runs were started by hand; the verdicts above are
 those of each run's log.

@@ -140,6 +140,7 @@ C13   10712fc    audio_shuffle  ECO repair, extracted +0.029    0.000     +0.110
 C13   5bf31bc    both           flat timing: PASS     +0.030    -         +0.033     -        -     11.696
 C13   5bf31bc    audio_shuffle  sign-off: PASS        +0.028    0.000     +0.110     -        0     11.696
 C13   5bf31bc    audio_shuffle  late ECO: OPEN        +0.028    0.000     +0.110     -        0     11.696
+C13   5bf31bc    both           strict antenna: PASS  -         -         -          -        -     11.696
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:

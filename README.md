@@ -120,11 +120,9 @@ Results:
   `bank_addr` reads 2.965 ns, 0.065 ns over.
 * Every own check passed: scan shift through every chain of both levels,
   the four-state runs, the utilization and clock figures, flat timing, the
-  ECO top unchanged, and the strict antenna checks of both partitions and
-  of the ECO top (no gate over 200); each broken-input run failed as it
-  must. The strict antenna check of the top's own GDS, whose layout the
-  ECO top's equals but for the partitions' three added cells, was still
-  running when this was written.
+  ECO top unchanged, and the strict antenna checks of all four GDS (top,
+  ECO top, partition, ECO partition: no gate over 200); each broken-input
+  run failed as it must.
 
 | target | specification | measured (build C13) |
 |---|---|---|
@@ -140,7 +138,7 @@ Results:
 | die outline and aspect | about 2:1, long side north | 4,927.20 x 2,373.84 um, 2.08:1 |
 | channels between partitions | at most 40 um | 30.24 um |
 | layers | partition Metal1 to Metal5, top to TopMetal1, TopMetal2 power only | routed so; the sign-off routing check passed at both levels |
-| antenna | the kit's rules | sign-off `antenna` passes at both levels; strict check (diodes counted layer by layer): no gate over 200 in the GDS of either partition or of the ECO top |
+| antenna | the kit's rules | sign-off `antenna` passes at both levels; strict check (diodes counted layer by layer): no gate over 200 in the GDS of the top, the ECO top and both partitions |
 | static IR drop | 1% partition, 2% top | `audio_part` 0.039% (0.47 mV); top 0.083% (0.99 mV) with bumps on TopMetal2 as sources |
 | power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.1 mW of it in the clock; top 156.7 mW (22.5 mW of it in the top's own clock) with the partitions counted |
 | clock skew | reported | partition registers 0.437 ns slow, top registers 0.500 ns slow (sign-off) |
