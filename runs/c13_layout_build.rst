@@ -8,6 +8,14 @@ port-budget repairs (the derived budgets of 7fa6a42 from synthesis on), so
 unlike C12 this layout is what a clean build gives. Every stage took about
 three times as long as on C11's machine.
 
+Result: ``audio_part``, ``audio_shuffle`` and the late ECO's partition are
+**SIGNOFF PASS**, the late ECO's top is **SIGNOFF OPEN** on its ``tool:``
+row alone, and every own check passed, each broken-input run failing as it
+must. The last sign-off run ended at 21:25 and the last own check at 21:55,
+the same day. Two commits were taken in on the way (5bf31bc and 32ecdd2,
+below), and the run was resumed after a stop, so this is not one ``make
+signoff`` in one piece.
+
 How the run went
 ----------------
 
@@ -256,11 +264,11 @@ which reference is taken, and by the flat check's it is exceeded by
 mean arrival; which of the two top references that register matches in the
 assembled design was not measured.
 
-Own checks so far
------------------
+Own checks
+----------
 
-Run by their make targets in the clone on the first final database of the
-partition, beside the sign-off::
+First, by their make targets in the clone on the first final database of
+the partition, beside its first sign-off::
 
     PASS scan shift audio_part: 4 chains of 2298 to 2299 flops, 2299 pattern bits each, 409 s, 9194 of 9194 flip-flops on a chain
     PASS utilization and clocks audio_part: utilization 59.7%, register skew 0.403 ns at slow, SRAM clock advance 1.046 ns at slow
@@ -312,4 +320,8 @@ Not run or read
 
 ``make signoff``'s summary table was not printed, since the run's last
 stages and sign-off runs were started by hand; the verdicts above are
-those of each run's log.
+those of each run's log. No clean ``make signoff`` of main in one piece has
+been run, so it is not shown that the resumed routing stage, or the whole
+build, repeats byte for byte. The pictures were drawn by the commands of
+``make pictures`` run by hand on C13's final databases. ``make ci`` was not
+run on this machine after 5bf31bc added the four-state steps.
