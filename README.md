@@ -56,8 +56,9 @@ are those of C13.
   overruns against the slip target (1fc3ce5), so a target overwritten
   before the flush ends slips again. Case `slip_twice` fails on the old
   formatter.
-* The partition's port budgets are the top's side of each port as built on C12's routed top,
-  at the farthest of the four partitions, with 0.14 to 0.30 ns to spare
+* The partition's port budgets are the top's side of each port as built
+  on C12's routed top, at the farthest of the four partitions, with 0.14
+  to 0.30 ns to spare
   (c8b4d06 and 7fa6a42): 2.9 ns for the streams and the bank bus, 5.9 ns
   for the shared reset, house, configuration and scan inputs, 6.4 ns for
   `cfg_ack` and `cfg_rdata`, 7.6 ns for the scan outputs, 13.2 ns in
