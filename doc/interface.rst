@@ -467,14 +467,19 @@ All cycles here are counted at the ports.
   word is accepted. The video rate bit in force at a sample's due pulse converts
   its clock-phase word, and the barred indices in force at a ``house_line``
   pulse decide whether that line is barred.
-* A formatter reads a sample's channel status bits and its first group's slot
-  table entries when it begins the sample. That is at the ``house_line`` pulse
-  of the line that carries the sample, or later if the output is busy, and
-  always before the sample's first word is offered. It reads those of groups 2
-  to 4 while the packet before them goes out. So an entry or byte written 16
-  cycles or more before that ``house_line`` pulse applies to the sample, and one
-  written after the sample's first word is offered applies only to groups not
-  yet read. In between, either value may apply.
+* A formatter reads a sample's channel status bits when it begins the sample.
+  That is at the ``house_line`` pulse of the line that carries the sample, or
+  later if the output is busy, and always before the sample's first word is
+  offered. It reads a group's slot table entries one slot at a time, each
+  after the bank grant of the one before. It starts on group 1 when it begins
+  the sample, and on each of groups 2 to 4 after the packet before it is first
+  offered. It finishes before the group's own packet is first offered. Under
+  bank contention that can be after the packet before the group has gone out.
+  So an entry or byte written 16 cycles or more before that ``house_line``
+  pulse applies to the sample. A channel status byte written after the
+  sample's first word is offered does not apply to it, and neither does an
+  entry written after its group's packet is first offered. In between, either
+  value may apply.
 
 Requests that meet
 ------------------

@@ -75,7 +75,7 @@
  ``{6'b0, 1'b0, 1'b1, 24'b0}``. The four words of a group are written to
  ``{house_slot, g, c}`` after its MACs.
  
-@@ -489,6 +527,7 @@
+@@ -494,6 +532,7 @@
  bank write and bank read on one address           cannot happen, because the read slot is never the written slot
  two formatters reading one bank                   round robin, one read per cycle per bank
  a packet for a full group                         dropped and counted, other groups unaffected
