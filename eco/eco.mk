@@ -49,10 +49,13 @@ eco-bench-frozen: $(ECO_SRC)/patched
 eco-model: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-# The patched cases must be what the patched generator writes
+# The patched cases must be what the patched generator writes. The folder
+# also holds cases that the generator does not write (as for cases-current,
+# which compares with git), so the generator writes over a copy of it.
 eco-cases: $(ECO_SRC)/patched
-	@rm -rf $(ECO)/regen && mkdir -p $(ECO)/regen
+	@rm -rf $(ECO)/regen && mkdir -p $(ECO)/regen/tests
 	@cp -r $(ECO_SRC)/model $(ECO)/regen/
+	@cp -r $(ECO_SRC)/tests/cases $(ECO)/regen/tests/
 	python3 $(ECO)/regen/model/make_cases.py > $(ECO)/make_cases.log
 	diff -r $(ECO_SRC)/tests/cases $(ECO)/regen/tests/cases
 
