@@ -556,11 +556,14 @@ routed.
 
 Every Liberty view is written in an OpenROAD session of its own, one corner a
 session, because a session with several corners loaded gives every view the
-slow clock-to-output. The sessions read the SDC without the inputs' driving
-cell, since ``write_timing_model`` would count the one on the clock port into
-every arc. The abstract LEF comes from the slow session, with its obstructions
-widened to the whole outline. The implementation views also write the mean
-register arrival at each corner, which the top's clock tree reads.
+slow clock-to-output. In build C13's final views the rising clock-to-output of
+``bank_addr[0]`` into 1 fF reads 1.145 ns fast, 1.702 ns typical and 2.700 ns
+slow, so each view has its own corner's delays. The sessions read the SDC
+without the inputs' driving cell, since ``write_timing_model`` would count the
+one on the clock port into every arc. The abstract LEF comes from the slow
+session, with its obstructions widened to the whole outline. The implementation
+views also write the mean register arrival at each corner, which the top's
+clock tree reads.
 
 The timing views keep the scan arcs, so that the same view serves mode
 ``shift``. A tool that reads them in mode ``func`` therefore also times the

@@ -159,8 +159,8 @@ attempts made, or is a weakness found on the way:
   OPEN** on the outline item of `frozen` alone, a `tool:` row: the sign-off
   refuses the ECO top's database as start, since it is a byte copy of the
   frozen top's, and it reads a DEF start's core from its rows. It was
-  tried again in C10, C11 and C13 with signoff 1.6d, with the same
-  result; the other 31 checks of the ECO top passed, `lock` among them.
+  tried again in C10, C11 and C13 with signoff 1.6d, and once more on
+  C13's data after its build, with the same result; the other 31 checks of the ECO top passed, `lock` among them.
   `make eco-top-same` stands in for that item. Because of this row
   `make signoff` exits non-zero even when everything else passes.
 * C13 is not one `make signoff` in one piece. A clean run of main in one
