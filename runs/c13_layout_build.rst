@@ -324,4 +324,5 @@ those of each run's log. No clean ``make signoff`` of main in one piece has
 been run, so it is not shown that the resumed routing stage, or the whole
 build, repeats byte for byte. The pictures were drawn by the commands of
 ``make pictures`` run by hand on C13's final databases. ``make ci`` was not
-run on this machine after 5bf31bc added the four-state steps.
+run on this machine in C13's session after 5bf31bc added the four-state
+steps. Run B3 ran it later, at 8f574d2, and it passed.

@@ -141,6 +141,7 @@ C13   5bf31bc    both           flat timing: PASS     +0.030    -         +0.033
 C13   5bf31bc    audio_shuffle  sign-off: PASS        +0.028    0.000     +0.110     -        0     11.696
 C13   5bf31bc    audio_shuffle  late ECO: OPEN        +0.028    0.000     +0.110     -        0     11.696
 C13   5bf31bc    both           strict antenna: PASS  -         -         -          -        -     11.696
+B3    8f574d2    both           RTL bench alone, CI   -         -         -          -        -     -
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -246,3 +247,6 @@ Records:
   resumed after the machine stopped during detailed routing; the
   partition's sign-off failure on one Metal2 notch and the net routed
   again (32ecdd2); the tracker's cast for Icarus (5bf31bc); stage times.
+* :doc:`b3_bench_time`: the bench alone at every level on the idle machine
+  (32 to 34 s, within the 40 s aim) and the test command with the
+  four-state steps, passed in 787 s.

@@ -143,7 +143,7 @@ Results:
 | static IR drop | 1% partition, 2% top | `audio_part` 0.039% (0.47 mV); top 0.083% (0.99 mV) with bumps on TopMetal2 as sources |
 | power | reported | `audio_part` 30.1 mW at the typical corner on the workload run, 11.1 mW of it in the clock; top 156.7 mW (22.5 mW of it in the top's own clock) with the partitions counted |
 | clock skew | reported | partition registers 0.437 ns slow, top registers 0.500 ns slow (sign-off) |
-| bench runtime | 40 s for all runs | the bench's eleven runs under the sign-off tool: 54.6 s at the partition, 49.8 s at the top, 50.1 s at the ECO partition and 46.7 s at the ECO top, each beside other stages on a machine about three times slower than C11's; not measured alone |
+| bench runtime | 40 s for all runs | the bench's eleven runs under the sign-off tool: 54.6 s at the partition, 49.8 s at the top, 50.1 s at the ECO partition and 46.7 s at the ECO top, each beside other stages; alone on the idle machine 34, 32, 33 and 32 s (run B3) |
 | coverage | 90% of lines and branches | partition 98.3% of lines and 97.3% of branches, top 98.3% and 96.6% (sign-off) |
 
 Build C12 (`runs/c12_layout_build.rst`) took later budget commits on its
@@ -160,9 +160,10 @@ attempts made, or is a weakness found on the way:
   refuses the ECO top's database as start, since it is a byte copy of the
   frozen top's, and it reads a DEF start's core from its rows. It was
   tried again in C10, C11 and C13 with signoff 1.6d, and once more on
-  C13's data after its build, with the same result; the other 31 checks of the ECO top passed, `lock` among them.
-  `make eco-top-same` stands in for that item. Because of this row
-  `make signoff` exits non-zero even when everything else passes.
+  C13's data after its build, with the same result; the other 31 checks
+  of the ECO top passed, `lock` among them. `make eco-top-same` stands in
+  for that item. Because of this row `make signoff` exits non-zero even
+  when everything else passes.
 * C13 is not one `make signoff` in one piece. A clean run of main in one
   piece, which would also show that the resumed stages repeat, has not
   been made on this machine, where it would take about ten hours.
@@ -174,7 +175,8 @@ attempts made, or is a weakness found on the way:
 * The bench's eleven runs took 46.7 to 54.6 s under the sign-off tool in
   C13, over the 40 s aim, beside other stages on a loaded machine; the two
   cases added since release 1.2 (`lock_burst` and `slip_twice`) are its
-  longest runs. Their time alone was not measured.
+  longest runs. Run alone on the idle machine they took 32 to 34 s at every
+  level (run B3, one run each), so the aim is met only without load.
 * The partition's port budgets are counted from the mean register clock
   arrival of the top. The flat timing check counts from its own reference
   register, 0.24 ns later in C13, and from there `bank_addr` reads
@@ -351,7 +353,7 @@ signed off.
     python3 model/make_cases.py               # regenerate tests/cases
     signoff run signoff/audio_part.toml --only lock,design,bench
 
-`make ci` runs the model tests and the case check first, then the bench lane (the four-state reset runs of both levels in Icarus, then bench, coverage and mutants of both levels) beside the flow lane (the partition's placement, its floorplan check and the early sign-off of both levels), and prints each step's output and time at the end. Before the four-state runs joined it, it passed all eight steps at commit 4ceb2a8 in a fresh clone with an empty HOME, in 2,802 s at lowered priority beside the two routing stages of build C12; the bench lane took 2,480 s and the flow lane 2,759 s. With the steps in series and without the top's coverage it had passed at 5dea178 in 1,024 s with the machine otherwise idle.
+`make ci` runs the model tests and the case check first, then the bench lane (the four-state reset runs of both levels in Icarus, then bench, coverage and mutants of both levels) beside the flow lane (the partition's placement, its floorplan check and the early sign-off of both levels), and prints each step's output and time at the end. `.ci/run` passed all ten steps at commit 8f574d2 in a fresh clone with an empty HOME, in 787 s with the machine otherwise idle (run B3). Before the four-state runs joined it, it passed all eight steps at commit 4ceb2a8 in 2,802 s at lowered priority beside the two routing stages of build C12.
 
 `make -j2 NUM_CORES=6 signoff` builds both levels and the ECO from a clean
 checkout and runs the sign-off command on the four configurations in series
