@@ -142,6 +142,17 @@ C13   5bf31bc    audio_shuffle  sign-off: PASS        +0.028    0.000     +0.110
 C13   5bf31bc    audio_shuffle  late ECO: OPEN        +0.028    0.000     +0.110     -        0     11.696
 C13   5bf31bc    both           strict antenna: PASS  -         -         -          -        -     11.696
 B3    8f574d2    both           RTL bench alone, CI   -         -         -          -        -     -
+C14   cf0ac74    audio_part     detailed placement    +0.067    0.000     -0.220     -        -     2.348
+C14   cf0ac74    audio_part     clock tree            +0.012    0.000     +0.068     -        -     2.348
+C14   cf0ac74    audio_part     global route          +0.007    0.000     +0.057     0        -     2.348
+C14   cf0ac74    audio_part     detailed route        -         -         -          -        0     2.348
+C14   cf0ac74    audio_part     ECO repair, extracted +0.073    0.000     +0.041     -        -     2.348
+C14   cf0ac74    audio_part     sign-off: PASS        +0.075    0.000     +0.041     -        0     2.348
+C14   cf0ac74    audio_shuffle  detailed placement    +0.059    0.000     -0.251     -        -     11.696
+C14   cf0ac74    audio_shuffle  clock tree            +0.124    0.000     +0.077     -        -     11.696
+C14   cf0ac74    audio_shuffle  global route          +0.208    0.000     +0.061     0        -     11.696
+C14   cf0ac74    audio_shuffle  detailed route        -         -         -          -        0     11.696
+C14   cf0ac74    audio_shuffle  ECO repair, extracted +0.056    0.000     +0.110     -        -     11.696
 ===== ========== ============== ===================== ========= ========= ========== ======== ===== ==============
 
 Records:
@@ -250,3 +261,7 @@ Records:
 * :doc:`b3_bench_time`: the bench alone at every level on the idle machine
   (32 to 34 s, within the 40 s aim) and the test command with the
   four-state steps, passed in 787 s.
+* :doc:`c14_clean_build`: a clean ``make signoff`` of cf0ac74 in one piece:
+  the partition signed off; the partition's clock-tree stage gave a database
+  other than C13's from the same inputs, and a repeat of the stage gave
+  C14's; the top's first ECO round at -1.199 ns and its repair; stage times.

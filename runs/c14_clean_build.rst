@@ -1,0 +1,126 @@
+C14: a clean build of main in one piece, and a clock-tree stage that did not repeat
+===================================================================================
+
+``make -j2 NUM_CORES=6 signoff`` in a fresh clone of cf0ac74 with the lock
+beside it, started at 23:02:01 on the 15-core machine with nothing else of
+note running. cf0ac74 holds the RTL, constraints and flow that build C13
+ended with (5bf31bc and 32ecdd2 included); the commits after it change
+documents, run records and the ``eco-cases`` target only. Nothing was
+resumed or started by hand in the clone.
+
+Result at the time of writing: ``audio_part`` is **SIGNOFF PASS** (30
+checks), and the top was built to GDS and its views, with its sign-off run
+and the late ECO's levels still running. C14 is a layout of its own and not
+C13's again, because the partition's clock-tree stage gave a different
+database from the same inputs (below).
+
+.. image:: img/audio_shuffle_c14_units.png
+
+The top of C14, each standard cell coloured by its unit (``make
+pictures``'s commands run by hand on C14's final databases, with
+``img/audio_part_c14_units.png`` for one partition). The floorplan is
+C13's and the units lie where they did.
+
+Repeatability against C13
+-------------------------
+
+The partition's netlist equals C13's except for the source-file attributes,
+which name the clone's folder. Its floorplan, power grid and placement
+databases equal C13's byte for byte, and so does the top's floorplan.
+
+The partition's clock-tree stage (``5_cts.odb``) does not. Its log differs
+from C13's in one line, the last ``optimize_mirroring``::
+
+    C13   [INFO DPL-0020] Mirrored 20952 instances
+    C14   [INFO DPL-0020] Mirrored 20953 instances
+
+and its slow-corner WNS reads 0.012 ns against C13's 0.011 ns, while the
+tree's cells and skew report are the same. The stage was run again alone,
+from C14's placed database with the same scripts, environment and thread
+count (6), at lowered priority beside C14. It gave C14's database byte for
+byte. The stage inputs' content stamps of C13 and C14 are equal, so make
+saw the same tools and files. What made C13's run differ was not found;
+C13's stage ran at lowered priority beside build C12, and the repeat ran
+beside C14, so load alone does not explain it. Every later stage of both
+levels follows from this database, so no clean build will give C13's
+layout byte for byte.
+
+Stages
+------
+
+===================== ============== ============== ==================================
+stage                 partition      top            notes
+===================== ============== ============== ==================================
+synthesis             45 s           35 s
+placement             233 s          200 s
+clock tree            810 s          366 s          WNS +0.012 / +0.124 ns, hold
+                                                    +0.068 / +0.077 ns
+global route          487 s          414 s          no overflow at either level; WNS
+                                                    +0.007 / +0.208 ns, hold +0.057 /
+                                                    +0.061 ns
+detailed route        4,010 s        3,544 s        with the antenna steps; 0
+                                                    violations at both levels
+ECO rounds, fanout,   61 min         56 min         partition +0.073 / +0.041 ns,
+drive                                               top +0.056 / +0.110 ns
+                                                    (extracted); the top's start
+                                                    waited 80 min for the
+                                                    partition's final views
+final                 1,171 s        562 s
+===================== ============== ============== ==================================
+
+The top's first ECO round read setup WNS -1.199 ns on the extracted
+database (C13: -0.474 ns), 42 endpoints, all behind one register of output
+formatter 0::
+
+    g_stream[0].u_formatter/word_index[0]$_SDFFE_PP0P_/Q      5.432
+    fanout15586/X (sg13g2_buf_2)                              5.948
+    g_stream[0].u_formatter/_0970_/Y (sg13g2_nor2_2)          7.125   slew 1.330, 7 loads
+    ... two repeaters east, two west ...
+    g_stream[0].u_formatter/u_output/out_data[9]   slack     -1.199
+
+The NOR gate drives seven loads spread over the north band. The first
+repair round took it to -0.073 ns (3 endpoints) and the second to
++0.056 ns, with no endpoint failing:
+
+    eco-top round 1: setup WNS -0.073 ns, TNS -0.130 ns, hold WNS 0.107 ns, 0 electrical misses, 3 setup and 0 hold endpoints failing
+    eco-top round 2: setup WNS 0.056 ns, TNS 0.000 ns, hold WNS 0.110 ns, 0 electrical misses, 0 setup and 0 hold endpoints failing
+
+The partition's final stage routed the listed net
+(``gen_parser\[0\].u_parser/_0761_``) again, as it does in every build.
+
+Partition sign-off
+------------------
+
+From ``build/signoff/audio_part.log``::
+
+    PASS  slack        30 of 30 items passed, 428 s
+    PASS  clocks       10 of 10 items passed, 728 s
+    PASS  drc          3 of 3 items passed, 4150 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS audio_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+================================ ============ ============
+figure                           C13          C14
+================================ ============ ============
+setup slack, slow                +0.113 ns    +0.075 ns
+hold slack, fast                 +0.033 ns    +0.041 ns
+register skew (sign-off)         0.437 ns     0.455 ns
+port skew                        0.087 ns     0.077 ns
+IR drop                          0.039%       0.039%
+power, typical                   30.1 mW      30.1 mW
+logic cells                      39,752       39,752
+DRC                              0            0
+================================ ============ ============
+
+The run took 4,157 s, most of it in DRC.
+
+What had not ended
+------------------
+
+The top's sign-off run started at 03:07:09, beside the late ECO's stages.
+Its timing checks had passed (``slack`` 30 of 30 items, ``clocks``,
+``electrical``, ``routing`` and ``power``), and its DRC was still running
+when this record was written. The late ECO's levels, their sign-off runs
+and the own checks had not started or had not ended. The flat timing
+check was started by hand on C14's final netlists and SPEF, in a folder of
+its own so as not to touch the run's.

@@ -44,6 +44,15 @@ sign-off runs and own checks were started by hand with the Makefile's
 commands (`runs/c13_layout_build.rst`). Main's RTL, constraints and flow
 are those of C13.
 
+Build C14 is a clean `make signoff` of main in one piece
+(`runs/c14_clean_build.rst`). Its partition is **SIGNOFF PASS** (setup
++0.075 ns, hold +0.041 ns), and its top reached GDS with +0.056 ns setup
+and +0.110 ns hold on the flow's extracted timing. The top's sign-off, the
+late ECO's levels and the own checks of C14 had not ended when this was
+written. C14's layout is not C13's: from equal inputs, the partition's
+clock-tree stage mirrored one cell more than in C13, and every later stage
+follows from it.
+
 ### Changes since release 1.2
 
 * The rate tracker commits a due head entry in the step that locks its
@@ -164,9 +173,13 @@ attempts made, or is a weakness found on the way:
   of the ECO top passed, `lock` among them. `make eco-top-same` stands in
   for that item. Because of this row `make signoff` exits non-zero even
   when everything else passes.
-* C13 is not one `make signoff` in one piece. A clean run of main in one
-  piece, which would also show that the resumed stages repeat, has not
-  been made on this machine, where it would take about ten hours.
+* C13 is not one `make signoff` in one piece. C14, a clean run of main in
+  one piece, signed off the partition, but its top, its late ECO and its
+  own checks had not ended when this was written. A clean build does not
+  repeat C13's layout byte for byte: the partition's clock-tree stage gave
+  a different database from the same inputs and thread count in C13 than
+  in C14 and in a repeat of the stage, which agreed with each other. The
+  cause was not found.
 * Aims of the design plan that are not met: partition register skew
   0.403 ns against 0.30 ns (project script on C13; sign-off 0.437 ns), the
   partition's size (39,752 logic cells against 17,000 planned), and its
