@@ -114,6 +114,38 @@ DRC                              0            0
 
 The run took 4,157 s, most of it in DRC.
 
+Flat timing and port budgets
+----------------------------
+
+The own flat timing check, run by hand on C14's final netlists and SPEF of
+both levels (``FLAT_DIR`` of its own), passed in 914 s::
+
+    func   slow       0.056      0.000      0.180      0.000   330 s
+    func   fast       2.610      0.000      0.041      0.000   196 s
+    shift  slow      25.780      0.000      0.180      0.000   200 s
+    shift  fast      28.215      0.000      0.041      0.000   188 s
+    PASS flat timing: setup WNS 0.056 ns (func slow), hold WNS 0.041 ns (shift fast), SPEF of both levels, propagated clocks
+
+``make report-part-ports``'s command, run by hand on the final top, counts
+the top's side of each partition port from the mean register clock
+arrival (4.412 ns in C14), as the budgets were derived. Every port is
+within its budget, and ``cfg_addr`` has the least to spare. The flat
+check counts from its own reference register, about 0.22 ns later, and
+from there ``test_scan_out`` reads 0.011 ns over its budget, although every
+flat path meets:
+
+=============== ========= ============= ==============
+port            budget    mean arrival  flat reference
+=============== ========= ============= ==============
+cfg_addr        5.9 ns    5.881 ns      5.661 ns
+bank_addr       2.9 ns    2.587 ns      2.809 ns
+cfg_rdata       6.4 ns    5.906 ns      6.126 ns
+test_scan_out   7.6 ns    7.356 ns      7.611 ns
+=============== ========= ============= ==============
+
+In C13 the port over its budget by the flat reference was ``bank_addr``
+(2.965 ns); the README lists both as one weakness.
+
 What had not ended
 ------------------
 
@@ -122,5 +154,5 @@ Its timing checks had passed (``slack`` 30 of 30 items, ``clocks``,
 ``electrical``, ``routing`` and ``power``), and its DRC was still running
 when this record was written. The late ECO's levels, their sign-off runs
 and the own checks had not started or had not ended. The flat timing
-check was started by hand on C14's final netlists and SPEF, in a folder of
-its own so as not to touch the run's.
+check and the port report above were run by hand beside the run, reading
+its files and writing elsewhere.

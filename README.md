@@ -194,7 +194,10 @@ attempts made, or is a weakness found on the way:
   arrival of the top. The flat timing check counts from its own reference
   register, 0.24 ns later in C13, and from there `bank_addr` reads
   0.065 ns over its 2.9 ns budget, although every path of the flat check
-  meets. Which reference the partition's own reference register matches in
+  meets. In C14 the reference is 0.22 ns later, and from it
+  `test_scan_out` reads 0.011 ns over its 7.6 ns budget; from the mean
+  arrival every port is within budget, `cfg_addr` with 0.019 ns to spare.
+  Which reference the partition's own reference register matches in
   the assembled design was not measured.
 
 ### Release 1.2 (build C11)
