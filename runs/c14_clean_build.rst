@@ -2,15 +2,16 @@ C14: a clean build of main in one piece, and a clock-tree stage that did not rep
 ===================================================================================
 
 ``make -j2 NUM_CORES=6 signoff`` in a fresh clone of cf0ac74 with the lock
-beside it, started at 23:02:01 on the 15-core machine with nothing else of
-note running. cf0ac74 holds the RTL, constraints and flow that build C13
-ended with (5bf31bc and 32ecdd2 included); the commits after it change
-documents, run records and the ``eco-cases`` target only. Nothing was
-resumed or started by hand in the clone.
+beside it, started at 23:02:01 on the 15-core machine, with nothing else
+running but the repeat and the checks named below. cf0ac74 holds the RTL,
+constraints and flow that build C13 ended with (32ecdd2); the commits
+between the two change documents, run records and the ``eco-cases``
+target only. Nothing in the run was resumed or started by hand.
 
-Result at the time of writing: ``audio_part`` is **SIGNOFF PASS** (30
-checks), and the top was built to GDS and its views, with its sign-off run
-and the late ECO's levels still running. C14 is a layout of its own and not
+Result: ``audio_part`` is **SIGNOFF PASS** (30 checks). The top was built
+to GDS and its views, and the own flat timing check passed on it, but the
+session ended the run during the top's DRC, so the top and the late ECO's
+levels have no sign-off verdict from C14. C14 is a layout of its own and not
 C13's again, because the partition's clock-tree stage gave a different
 database from the same inputs (below).
 
@@ -149,10 +150,14 @@ In C13 the port over its budget by the flat reference was ``bank_addr``
 What had not ended
 ------------------
 
-The top's sign-off run started at 03:07:09, beside the late ECO's stages.
-Its timing checks had passed (``slack`` 30 of 30 items, ``clocks``,
-``electrical``, ``routing`` and ``power``), and its DRC was still running
-when this record was written. The late ECO's levels, their sign-off runs
-and the own checks had not started or had not ended. The flat timing
-check and the port report above were run by hand beside the run, reading
-its files and writing elsewhere.
+The session ended the run. By then (04:15) the top's sign-off run, started
+at 03:07:09, had passed 27 checks, every one but ``drc`` and the checks that
+follow it (``slack`` 30 of 30 items, ``lvs``, ``ir``, ``rtl``, ``gatesim``,
+``coverage`` and ``mutants`` among them), and its DRC was still running.
+The late ECO's partition and top had been built to GDS and views, and
+their sign-off runs had not started. Of the own checks, scan shift of the
+partition had passed (4 chains, 9,194 of 9,194 flip-flops) and scan shift
+of the top was running. The flat timing check and the port report above
+were run by hand beside the run, reading its files and writing elsewhere.
+So C14 is not yet a signed-off build of the top: its top, its late ECO
+levels and its remaining own checks have no verdict.

@@ -47,9 +47,11 @@ are those of C13.
 Build C14 is a clean `make signoff` of main in one piece
 (`runs/c14_clean_build.rst`). Its partition is **SIGNOFF PASS** (setup
 +0.075 ns, hold +0.041 ns), and its top reached GDS with +0.056 ns setup
-and +0.110 ns hold on the flow's extracted timing. The top's sign-off, the
-late ECO's levels and the own checks of C14 had not ended when this was
-written. C14's layout is not C13's: from equal inputs, the partition's
+and +0.110 ns hold on the flow's extracted timing. The own flat timing
+check passed on it (+0.056 / +0.041 ns). The top's sign-off had passed
+every check but DRC when the session ended the run, and the late ECO's
+sign-off runs and most own checks had not ended, so C14 has no verdict
+for the top. C14's layout is not C13's: from equal inputs, the partition's
 clock-tree stage mirrored one cell more than in C13, and every later stage
 follows from it.
 
@@ -174,8 +176,9 @@ attempts made, or is a weakness found on the way:
   for that item. Because of this row `make signoff` exits non-zero even
   when everything else passes.
 * C13 is not one `make signoff` in one piece. C14, a clean run of main in
-  one piece, signed off the partition, but its top, its late ECO and its
-  own checks had not ended when this was written. A clean build does not
+  one piece, signed off the partition, but its top's DRC, its late ECO's
+  sign-off runs and most own checks had not ended when the run was
+  stopped. A clean build does not
   repeat C13's layout byte for byte: the partition's clock-tree stage gave
   a different database from the same inputs and thread count in C13 than
   in C14 and in a repeat of the stage, which agreed with each other. The
